@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the level boundary and the corners, the clock and power plans, and the
+design's own hazards. Each fault below was shown with a failing case, and the
+plan was changed. The last column names the test or run that covers the fix;
+the runs are described in the test plan (doc/verification.rst).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - A slice closed its write half on a local rule (one tile written, no
+       beat waiting, read half idle). Lane 0 pauses after tile 0 and closes
+       half 0, while the mapper's next descriptor still names half 0, slot 1,
+       so lane 0 writes a tile that is never read. At a batch end a beat of
+       the next batch counts as waiting, and the last tiles never drain.
+     - Only the mapper ends a half, with a CLOSE bit on slot 15 and on the
+       last tile of a batch. The next tile starts at slot 0 of the other
+       half. The local rule is gone.
+     - slice and top benches: one lane paused after a tile while the others
+       run; a batch of 20 tiles followed at once by the next
+   * - DR-2
+     - high
+     - Table writes were refused only while the mapper ran. With one
+       512-token segment the mapper is idle after about 384 cycles while the
+       masks take 1,024, so a write for the next batch changes masks still to
+       be sent, and nothing flags it.
+     - Writes and START are refused, with an error flag, while the mapper or
+       the mask generator is busy. STATUS shows both busy bits.
+     - top bench, register port run: writes and START while each walker is
+       busy, checking refusal, flag and unchanged masks
+   * - DR-3
+     - high
+     - Egress credit counters were reset to 16 in a mid-traffic reset while
+       the operand buffer still held 16 beats. Its 16 returned credits took
+       the count to 32, which wraps in 5 bits and stops the lane, and every
+       lane with it through the descriptor credits. The mask credit failed
+       alike.
+     - The operand buffers and the mask consumer are reset with ``rst_n``.
+       Credits in reset are ignored, and a credit past 16 is dropped and
+       flagged.
+     - reset runs with the bench's buffer models reset alongside; flow
+       control runs returning one credit too many
+   * - DR-4
+     - medium
+     - The top's flops reset two edges before the slices' flops and left
+       reset two edges early, so a START could be taken while the slices were
+       still in reset and its descriptors were lost.
+     - The top's own logic takes its reset through two matching stages, so
+       both levels enter and leave reset on one edge. The minimum reset
+       length is derived from that.
+     - reset runs at the minimum length, with a START and an ingress beat in
+       the first cycle after reset ends
+   * - DR-5
+     - medium
+     - With six slices and lane ``l`` fixed to elements ``16l`` to ``16l +
+       15``, elements 96 to 127 of a 128-element head had no lane.
+     - Lanes carry independent 16-element streams chosen by the memory
+       system, and the work is cut into passes of the table. Six slices take
+       more passes.
+     - top bench workload with several passes, the model computing passes
+       from STATUS.NUM_SLICES; the slice bench does not depend on it
+   * - DR-6
+     - medium
+     - Mask fill needs a tile's valid-row count 16 to 31 tiles after its
+       descriptor left the 8-entry queue, and keeping it in the queue would
+       cap the tiles in flight at 8, so a half never fills.
+     - A 32-entry valid-row table, one entry per half and slot, written as
+       the descriptor leaves the queue and read by the mask fill.
+     - workload runs with lengths 1 to 512 checked beat by beat against the
+       model
+   * - DR-7
+     - medium
+     - Masks were generated once per segment although data arrives
+       head-major, so the second head had none.
+     - Masks are sent per pass in the mapper's order, with pass, segment and
+       both tile indices in the tag, and the generator loses no cycle at a
+       segment or pass change.
+     - top bench, multi-pass runs checking every mask and its tag; the
+       workload reports the mask stream's idle cycles
+   * - DR-8
+     - high
+     - The slice budgets left the top 90 ps for a crossing port. Lane 4's
+       ready through a middle-channel buffer, 145 um of M7 and a port buffer
+       takes 94 ps at SS with derate, before any clock-matching error.
+     - Slice budgets of 550 ps (ingress input), 505 ps (ready), 465 ps
+       (egress output and credit input) leave the top 130 ps. The slice SDC
+       states the driving cell and the load.
+     - flat timing across both levels at SS and FF in both modes, on a
+       south-row and a north-row slice
+   * - DR-9
+     - medium
+     - The slice side came from the synthesized area, but taps, about 3,000
+       SRAM hold buffers, scan flops and repair growth take the placed slice
+       to 55 to 61% at 131 um.
+     - The side is set from the placed area, about 140 um, and the die
+       becomes about 620 x 312 um.
+     - the project's utilization check on the final slice layout
+   * - DR-10
+     - medium
+     - At about 2.5 W/mm2 over the slices the bump plan gives the top 2.0 to
+       2.2% of static drop against a 2% share, while a slice's own drop is
+       near 0.2%.
+     - The 3% is shared as 0.5% in the slice and 2.5% at the top. The M8 and
+       M9 straps are sized for the density, and IR is run on the first top
+       grid.
+     - the sign-off IR check at both levels, and the sum of both levels'
+       drops in the project's own IR script
+   * - DR-11
+     - medium
+     - Rows in a 14 um SRAM pin channel (10 um after the halo) and in the 12
+       um top channels get no taps, which fails the placement check for the
+       channel registers and hold buffers.
+     - SRAM pin channels of 18 um. The top's vertical channels are routing
+       only with hard placement blockages, and its column registers and clock
+       buffers go in the middle channel.
+     - the sign-off placement check on both levels, and the floorplan checks
+       in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-12
+     - high
+     - At a swap the read half's slot 0 holds a one-row tile whose 16 beats
+       have only begun. Sixteen one-row tiles fill and close the other half
+       in 16 cycles, and the next descriptor (half 0, slot 0, 16 rows) leaves
+       the queue at once and overwrites the valid-row count. The old tile's
+       remaining beats then carry stale rows instead of zeros, and with
+       egress credits withheld ordinary lengths fail too.
+     - A descriptor leaves the queue only once its half is the write half.
+       The valid-row count is read with the tile's first read and travels
+       with its data through the transpose.
+     - slice bench, directed run of this case with egress credits withheld
+   * - DR-13
+     - high
+     - With asynchronous clear in the synchronizer, the fall of ``rst_n``
+       reached the column registers and the top's matching stage at any
+       point in the cycle. One column could enter reset a cycle before
+       another, which still took a beat.
+     - The synchronizer has no asynchronous clear: ``rst_n`` enters the
+       first flop's data input and only the second flop's output is
+       distributed. Assertion and release are both synchronous, and the
+       minimum reset length is 4 cycles.
+     - the sign-off crossing check (``rst_n`` reaches only the synchronizer);
+       reset runs checking that every lane's ready falls and rises on one
+       edge
+   * - DR-14
+     - medium
+     - After a mid-batch reset a memory controller that is not reset keeps
+       offering its old beat. Ready rises before any start, the slice takes
+       stale tokens, and they fill rows of the next batch's first tile.
+     - The specification requires the ingress streams to be reset by the same
+       ``rst_n``, to drop every pending beat and to send nothing of the next
+       batch before it is started.
+     - reset runs with the bench's sources reset alongside; a stale beat
+       sets ERROR.SLICE in the error run

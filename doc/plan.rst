@@ -1,0 +1,328 @@
+Ragged-attention tile scheduler and transposer
+==============================================
+
+The block sits between the chip's LPDDR5X-9600 memory controllers to the
+north and the attention engine's operand buffers to the south. Query and key
+rows of a batch arrive head-major, with sequences of 1 to 2,048 tokens packed
+back to back, one 256-bit beat (16 BF16 elements of one token and head) per
+lane per cycle. The block cuts every sequence into 16-token tiles, stores each
+tile by rows and reads it out by columns, so that the engine receives one
+element of 16 tokens per beat, with the rows past a sequence's end set to
+zero. It also sends one 256-bit validity mask for each query-key tile pair.
+The ports, formats, registers and ordering rules are specified in the
+interface document of this project (doc/interface.rst). This document gives
+the microarchitecture, floorplan, clocking and the sizes and margins behind
+them.
+
+The design is implemented in ASAP7 at 1.2 GHz (833 ps) as a top level,
+``ragged_transposer``, and one hardened slice, ``transposer_slice``, placed
+``NUM_SLICES`` times.
+
+Lanes and passes
+----------------
+
+There are eight lanes, one for each 256-bit ingress stream, which together take
+2,048 bits per cycle at 1.2 GHz, the full rate of the 256-bit LPDDR5X-9600
+system. All lanes run the same sequence of tile shapes, each at its own pace,
+because a tile's shape depends only on the segment lengths. In one pass the
+mapper walks the whole table once, and each lane carries one 16-element
+stream of its own, for example one of the eight element groups of a
+128-element head. Which stream a lane carries in a pass is the memory
+system's choice. With six slices the same work takes a third more passes, so
+the rate falls to 1,536 bits per cycle and no element is lost.
+
+Levels
+------
+
+==========================  ==============================================  =====================
+Level                       Contains                                        Built as
+==========================  ==============================================  =====================
+``ragged_transposer``       reset synchronizer and distribution, register   top, flat timing
+                            port, segment-offset table, tile mapper, mask   across both levels
+                            generator, descriptor column registers, status
+                            and error registers, ``NUM_SLICES`` slices
+``transposer_slice``        ingress buffer and aligner, write rotator, bank hardened partition,
+                            address generators, eight SRAMs, read rotator,  one abstract placed
+                            4x4 register transpose, mask fill, egress       at R0
+                            credit counter, descriptor queue
+==========================  ==============================================  =====================
+
+``NUM_SLICES`` is a parameter of the top with the value 8 or 6. It was set
+after the first synthesis (see Sizing). The slice has no parameter.
+
+The SRAM is the platform's ``fakeram_256x64`` (256 words of 64 bits, single
+port, 16.72 x 42.0 um, pins on its west edge on M4, 218 ps clock to output,
+typical view only), always behind the wrapper ``sram_256x64``. Clock gates are
+``ICGx1_ASAP7_75t_R`` behind ``clock_gate``, and the reset synchronizer is
+the module ``reset_synchronizer``.
+
+Slice microarchitecture
+-----------------------
+
+Storage
+~~~~~~~
+
+A tile is 16 tokens by 16 elements, 4,096 bits, or 64 SRAM words. The eight
+banks form two halves of four banks. A half holds 16 tile slots of 16 words
+per bank. Row ``r`` of a tile holds element groups ``g`` = 0 to 3 (64 bits
+each), and group ``g`` of row ``r`` is stored in bank ``(r + g) mod 4`` at
+address ``16 * slot + r``. A row write touches all four banks of the write
+half at one address. A column read of rows ``4k`` to ``4k + 3`` of one group
+reads row ``(b - g) mod 4`` of that quarter from bank ``b``, so it also
+touches every bank once, at four different addresses.
+
+Ingress path
+~~~~~~~~~~~~
+
+``ingress_valid``, ``ingress_data`` and ``ingress_side`` are registered at the
+pins. A two-entry skid buffer follows, so that ``ingress_ready`` can be a flop
+computed from the buffer's occupancy alone: one beat can still arrive in the
+cycle after ready falls. The aligner counts the rows of the current tile from
+the descriptor in the bank address register, starts each tile at row 0 and
+moves to the next descriptor after row ROWS - 1. The write rotator turns the
+four groups by ``r`` and the write data and address registers, which sit in
+the pin channel beside the banks, write one row per cycle into the write
+half. The sideband check compares each beat with its descriptor and sets the
+sticky ``error``.
+
+Descriptor queue and half swap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Descriptors are registered at the pins and enter an 8-entry queue. The head
+of the queue moves into the bank address register when the tile before it is
+complete and its half is the write half. At that moment the slice returns
+``desc_credit`` and writes the tile's valid-row count into a 32-entry table,
+one entry for each half and slot. Only the mapper ends a half: a slice closes
+its write half when the tile marked CLOSE is complete, and the halves swap
+when the write half is closed and the read half has been read out. A
+descriptor for the other half therefore waits in the queue until the swap.
+Ingress stalls when the beat's tile has no descriptor yet, when the write
+half is closed and the read half is not drained, and when the skid buffer is
+full.
+
+Egress path
+~~~~~~~~~~~
+
+The read side takes the tiles of the read half in slot order. For each group
+``g`` of a tile it reads the four banks at one address each in four cycles,
+registers the 64-bit outputs in the pin channel, unskews them in the read
+rotator, and loads a 4x4 register transpose of 16 rows by one group. Four
+reads fill one buffer of the transpose, which then gives four egress beats,
+one element of 16 tokens each. The transpose is double buffered, so one read
+and one egress beat happen in every cycle. The valid-row count is read from
+the table when a tile's first read is issued and travels with the tile's data
+through the read registers and the transpose. Mask fill zeroes the rows at or
+past that count, and the egress register drives the pins and spends one
+credit a beat. Because a tile always leaves as 16 beats, egress sets the
+slice's rate: the ingress rate on a segment of length ``L`` is at most
+``L / (16 ceil(L / 16))``, 0.97 on average over lengths of 1 to 512.
+
+Top microarchitecture
+---------------------
+
+The register port registers its inputs at the pins, executes one request in
+the cycle after it is registered and drives ``reg_ack`` and ``reg_rdata`` from
+flops. The segment-offset table holds 64 entries of START (17 bits) and
+LENGTH (12 bits) in flops, with a clock gate for each entry.
+
+The tile mapper walks the table pass by pass, segment by segment, query tiles
+then key tiles, and issues one descriptor per cycle while every slice holds a
+descriptor credit. It keeps one credit counter of 8 for each slice. The mask
+generator walks the same table in the same order and emits one mask per cycle
+while it holds a mask credit. A segment of ``T`` tiles needs ``T * T`` masks
+against ``32 T`` egress beats, so up to 512 tokens (``T`` = 32) one mask per
+cycle keeps up with the data. Both walkers step from one segment or pass to
+the next without an idle cycle.
+
+Table writes and a start are refused with an error flag while either walker
+is busy, and STATUS shows both busy bits.
+
+Descriptor path and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  =====  ====================================
+Register                          Cycle  Place
+================================  =====  ====================================
+mapper output register            0      west column
+column register                   1      middle channel, at the column
+slice input register              2      slice west edge
+queue bypass to bank address reg  3      slice
+================================  =====  ====================================
+
+A descriptor reaches the bank address register of every slice, the farthest
+included, in four cycles when the slice's queue is empty and the tile's half
+is the write half, against the limit of five. The credit returns through a
+flop in the slice and a flop at the column, so the mapper sees it six cycles
+after it issued the descriptor, which 8 credits cover even when a tile takes
+one cycle.
+
+Clock, reset and modes
+----------------------
+
+One clock, port and SDC name ``clk``, 833 ps (1.2 GHz), the memory
+controllers' command clock. Setup uncertainty is 25 ps and hold uncertainty 8
+ps, in every mode.
+
+========  ===============  =========  ==================================
+Mode      ``clk``          scan_en    Notes
+========  ===============  =========  ==================================
+func      833 ps           0          all port budgets apply
+shift     10 ns (100 MHz)  1          chains shift, clock gates open
+========  ===============  =========  ==================================
+
+``rst_n`` enters at the top and is sampled by a two-flop synchronizer without
+an asynchronous clear, so that both its assertion and its release are
+synchronous. These two flops are the only ones without scan. The synchronized
+reset is distributed as a registered synchronous reset: one stage at the top
+for each slice column and one inside each slice, and two matching stages for
+the top's own logic. Every flop of both levels therefore enters and leaves
+reset on the same edge, four edges after the synchronizer first samples the
+new level. The minimum reset length of 4 cycles makes sure that ``rst_n`` is
+sampled low at least twice, whatever its phase, and every flop sees at least
+one reset edge.
+
+Full scan: every flop but the two synchronizer flops is a scan flop
+(``SDFHx1_ASAP7_75t_R``, which has only QN and no asynchronous reset). Clock
+gates have SE tied to ``scan_en``. The slice has four chains, and the top has
+four of its own plus every slice chain brought to its ports unchanged.
+
+Clock trees
+~~~~~~~~~~~
+
+The slice has one tree for its registers and its SRAM clock pins, balanced
+so that the port registers lie within the sign-off window of the mean
+arrival. The top's tree drives the top's registers and the slices' clock
+pins, and balances each slice pin against the slice's own insertion delay,
+taken from its timing views, so that slice and top registers see the clock
+together. Flops and clock buffers are LVT.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the registers. The top's
+limits come from the requirements. The slice budgets are derived from them by
+giving the top 130 ps of every port that crosses a slice.
+
+The top's route over a slice is about 155 um of M7 with a buffer at each end,
+about 95 ps at SS with derate, and the error in matching the slices' clock
+pins to their insertion delay takes most of the rest.
+
+===================  ==============  ==============  ==========  ============
+Port                 Top budget      Slice budget    Top share   Slice keeps
+===================  ==============  ==============  ==========  ============
+ingress input        417 ps          550 ps          133 ps      258 ps
+``ingress_ready``    375 ps          505 ps          130 ps      303 ps
+egress output        333 ps          465 ps          132 ps      343 ps
+``egress_credit``    333 ps          465 ps          132 ps      343 ps
+descriptor, reset    (inside)        400 ps          408 ps      408 ps
+===================  ==============  ==============  ==========  ============
+
+"Slice keeps" is the period less the budget and the setup uncertainty. Every
+slice input is registered at the pin and every output is driven from a flop,
+so each keeps more than the 250 ps that a buffer and a flop need. The slice
+SDC drives its inputs with the top's port buffer (``BUFx4_ASAP7_75t_R``) and
+loads its outputs with the route over a slice. These budgets must hold in
+every placed context, which the flat timing across both levels checks on a
+north-row and a south-row slice.
+
+Derates are 5% early and late on cells and nets, and 10% on the SRAM, whose
+view is typical only. Figures that rest on that view are estimates.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is square, at 52% utilization (placed cells, taps and macros over
+the core) in the final layout. The eight SRAMs take 8 x 16.72 x 42.0 = 5,618
+um2. The plan estimates 22,000 cells at about 0.15 um2 (3,300 um2) after
+synthesis, growing to about 4,500 um2 with taps, about 3,000 hold buffers at
+the SRAM inputs, scan flops and repair. That gives (5,618 + 4,500) / 0.52 =
+19,460 um2, or about 140 um a side. The first synthesis and placement set the
+final side.
+
+The SRAMs form a 2 x 4 array in the middle as four facing pairs. Bank ``b``
+of half 0 (mirrored, pins east) faces bank ``b`` of half 1 (pins west) across
+a shared pin channel of 18 um, wide enough that its rows get taps after the
+halo. Banks 0 and 1 stand in the west column and banks 2 and 3 in the east,
+so the array is 2 x (16.72 + 18 + 16.72) = 103 um wide and 84 um tall.
+Ingress logic lies in a band along the north edge, egress logic along the
+south edge, and the descriptor queue at the west edge, where the descriptor,
+clock, reset and scan pins sit at mid-height.
+
+The slice routes on M1 to M6. A third of its M6 tracks are kept free for the
+top as horizontal bands across the slice, with no M6 signal or strap in them,
+and the abstract shows them open.
+
+Top
+~~~
+
+The die is rectangular, with the slices in two rows of four at R0 (lanes 0 to
+3 in the north row, 4 to 7 in the south row, west to east), separated by plain
+channels of at most 12 um.
+
+========================  ======================================  =========
+Item                      Derivation                              Size
+========================  ======================================  =========
+slice row width           4 x 140 + 3 x 12                        596 um
+west logic column         top's own logic at about 50%            24 um
+die width                 596 + 24                                620 um
+rows of slices            2 x 140                                 280 um
+middle channel            column registers, clock buffers         12 um
+port buffer strips        north and south, 10 um each             20 um
+die height                280 + 12 + 20                           312 um
+========================  ======================================  =========
+
+The vertical channels are routing only, with hard placement blockages, because
+rows that short get no taps. The middle channel's rows run the whole die width
+and hold the column registers and clock buffers. The slices' west-edge pins
+sit at mid-height, about 70 um from the middle channel in either row. The
+top's own logic is a column at the west edge, with the register port in its
+middle and the mask generator at its south end. The ingress of a south-row
+slice and the egress of a north-row slice cross the other slice of their
+column on M7, with the reserved M6 tracks for jogs. The descriptor runs east
+along the middle channel, with its column registers at the channel crossings.
+Top routing reaches M7, and M8 and M9 carry only power.
+
+Power
+-----
+
+The slice grid has M1 and M2 rails, M5 straps that also cross the SRAMs' M4
+pins, and M6 straps outside the reserved bands, with its supply pins on M6.
+The top grid is an M8 and M9 mesh over the whole die, joined to the slices'
+M6 pins by via stacks and down to the rails of the top's own rows. The top is
+fed from the chip's bumps: VDD and VSS each on a 50 um grid, offset by 25 um,
+16 um pads, with feed points on the M9 straps under each pad.
+
+The static drop limit of 3% per rail is shared as 0.5% inside a slice and
+2.5% at the top, since the drops of the two levels add. Each SRAM is counted
+as active at 4 mW, 32 mW per slice and 256 mW for the die. The slices draw
+about 2.5 W/mm2, and the M8 and M9 straps are sized for that.
+
+Threshold voltages
+------------------
+
+Flops and clock buffers are LVT. SLVT is used only where a path needs it, at
+most 28% of the cells at each level.
+
+Sizing
+------
+
+The requirements estimate about 22,000 cells and eight macros per slice and
+15,000 cells at the top, 191,000 in all with eight slices. ``NUM_SLICES`` is
+chosen after the first synthesis as the value, 8 or 6, that brings the total
+nearest 191,000 cells. The counts and the choice are recorded in the runs
+table.
+
+Verification and sign-off
+-------------------------
+
+A self-checking testbench for each level, written from the interface
+specification, uses the SystemVerilog reference model as its scoreboard. The
+test plan (doc/verification.rst) lists the runs. The sign-off command
+``signoff`` checks both levels. The project's own scripts cover utilization,
+channel widths, pin edges, the reserved M6 bands, the SLVT share, descriptor
+latency, the ready flop, scan shift through every chain, a four-state
+simulation with no unknown control output after reset, skew and insertion
+delay, and flat timing across both levels.
