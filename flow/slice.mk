@@ -1,0 +1,110 @@
+# Include after tools/tools.mk.
+#
+# Every step depends on a stamp that holds the SHA-256 sums of its inputs. The
+# stamp is rewritten only when a sum changes, so a step is redone when the
+# content of its inputs changes, not their dates.
+
+SLICE := transposer_slice
+SLICE_OUT := build/$(SLICE)
+SLICE_FLOW := flow/slice
+THREADS ?= 8
+
+SLICE_RTL ?= rtl/common/clock_gate.sv rtl/common/sram_256x64.sv $(sort $(wildcard rtl/slice/*.sv))
+SLICE_SDC := constraints/$(SLICE)/func.sdc
+SLICE_CONSTRAINTS := $(sort $(wildcard constraints/$(SLICE)/*.sdc))
+SLICE_NETLIST := $(SLICE_OUT)/synth/$(SLICE).v
+SLICE_ENV := SLICE_OUT=$(SLICE_OUT) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SDC=$(SLICE_SDC) SLICE_THREADS=$(THREADS)
+SLICE_COMMON := $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/checks.tcl tools/tools.mk tools/layout_stage.tcl
+
+slice_stamp = $(SLICE_OUT)/stamps/$(1).sha256
+
+$(SLICE_OUT)/stamps/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+$(SLICE_NETLIST): $(call slice_stamp,synth)
+	@mkdir -p $(@D)
+	$(call synthesize,$(SLICE),$(SLICE_SDC),$(@D),$(SLICE_RTL))
+
+$(call slice_stamp,synth): $(SLICE_RTL) $(SLICE_CONSTRAINTS) tools/synth.tcl tools/tools.mk
+
+# layout stages: each reads the database of the stage before
+define slice_stage
+$(SLICE_OUT)/$(1).odb $(SLICE_OUT)/$(1).def &: $(call slice_stamp,$(1))
+	@mkdir -p $(SLICE_OUT)/logs
+	$(SLICE_ENV) $$(call $(3),$(SLICE_FLOW)/$(1).tcl,$(SLICE_OUT)/logs/$(1).log)
+
+$(call slice_stamp,$(1)): $(SLICE_FLOW)/$(1).tcl $(SLICE_COMMON) $(2)
+endef
+
+$(eval $(call slice_stage,1_floorplan,$(SLICE_NETLIST) $(SLICE_CONSTRAINTS),layout_stage))
+$(eval $(call slice_stage,2_taps,$(SLICE_OUT)/1_floorplan.def,layout_stage))
+$(eval $(call slice_stage,3_power_grid,$(SLICE_OUT)/2_taps.def,layout_stage))
+$(eval $(call slice_stage,4_scan_swap,$(SLICE_OUT)/3_power_grid.def,layout_stage))
+$(eval $(call slice_stage,5_global_place,$(SLICE_OUT)/4_scan_swap.def $(SLICE_CONSTRAINTS),layout_stage))
+$(eval $(call slice_stage,6_scan_stitch,$(SLICE_OUT)/5_global_place.def $(SLICE_CONSTRAINTS),layout_stage))
+$(eval $(call slice_stage,7_detail_place,$(SLICE_OUT)/6_scan_stitch.def $(SLICE_CONSTRAINTS),layout_stage))
+
+# placed timing at the slow corner
+$(SLICE_OUT)/reports/placed_summary.txt: $(call slice_stamp,8_timing)
+	@mkdir -p $(SLICE_OUT)/logs
+	$(SLICE_ENV) $(call layout_report,$(SLICE_FLOW)/8_timing.tcl,$(SLICE_OUT)/logs/8_timing.log)
+	@cat $@
+
+$(call slice_stamp,8_timing): $(SLICE_FLOW)/8_timing.tcl $(SLICE_COMMON) $(SLICE_OUT)/7_detail_place.def $(SLICE_CONSTRAINTS)
+$(eval $(call slice_stage,9_export,$(SLICE_OUT)/7_detail_place.def,layout_stage))
+
+# netlist for the equivalence check, from the detailed placement
+$(eval $(call slice_stage,equivalence_netlist,$(SLICE_OUT)/7_detail_place.def,layout_stage))
+
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-timing slice-export \
+    slice-equiv slice-early slice-floorplan-check slice-floorplan-check-bad slice-image slice-ci
+
+slice-synth: $(SLICE_NETLIST)
+slice-floorplan: $(SLICE_OUT)/3_power_grid.def
+slice-gpl: $(SLICE_OUT)/6_scan_stitch.def
+slice-place: $(SLICE_OUT)/7_detail_place.def
+slice-timing: $(SLICE_OUT)/reports/placed_summary.txt
+slice-export: $(SLICE_OUT)/9_export.def
+
+# equivalence of the detailed placement with the RTL
+SLICE_EQUIV := $(SLICE_OUT)/equiv
+slice-equiv: $(SLICE_OUT)/equivalence_netlist.def $(SLICE_NETLIST)
+	rm -rf $(SLICE_EQUIV)
+	mkdir -p $(SLICE_EQUIV)/ref $(SLICE_EQUIV)/net
+	cp $(SLICE_OUT)/equivalence_netlist.v $(SLICE_EQUIV)/net/net.v
+	cp -r $(SLICE_OUT)/synth/stages $(SLICE_EQUIV)/stages
+	$(call equivalence_reference,$(SLICE),$(SLICE_EQUIV)/ref/ref.v,$(SLICE_RTL))
+	$(call equivalence_job,$(SLICE_EQUIV),$(SLICE))
+	$(call equivalence_run,$(SLICE_EQUIV))
+
+# constraints and taps of the placed block
+slice-early: $(SLICE_OUT)/7_detail_place.def
+	signoff run signoff/$(SLICE).toml --early $(SLICE_OUT)/7_detail_place.def --out build/signoff/early-$(SLICE)
+
+# floorplan and scan targets of the placed block
+slice-floorplan-check: $(SLICE_OUT)/7_detail_place.def
+	CHECK_DEF=$(SLICE_OUT)/7_detail_place.def CHECK_SETTINGS=$(SLICE_FLOW)/settings.tcl \
+	    openroad -exit -no_init checks/floorplan_check.tcl
+
+# the check must fail on a floorplan with known faults
+slice-floorplan-check-bad: $(SLICE_OUT)/7_detail_place.def
+	GOOD_DEF=$(SLICE_OUT)/7_detail_place.def BAD_DEF=$(SLICE_OUT)/floorplan_bad.def \
+	    openroad -exit -no_init tests/cases/floorplan_check/break_floorplan.tcl > $(SLICE_OUT)/logs/floorplan_bad.log 2>&1
+	if CHECK_DEF=$(SLICE_OUT)/floorplan_bad.def CHECK_SETTINGS=$(SLICE_FLOW)/settings.tcl \
+	    openroad -exit -no_init checks/floorplan_check.tcl > $(SLICE_OUT)/logs/floorplan_check_bad.log 2>&1; \
+	    then echo "floorplan check passed a floorplan with faults"; exit 1; fi
+	grep -E '^FAIL' $(SLICE_OUT)/logs/floorplan_check_bad.log
+
+# small picture for the README
+slice-image: $(SLICE_OUT)/7_detail_place.def
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(SLICE_FLOW)/image.tcl \
+	    > $(SLICE_OUT)/logs/image.log 2>&1 || { tail -5 $(SLICE_OUT)/logs/image.log; exit 1; }
+	convert $(SLICE_OUT)/reports/placed.png -resize 560x560 -colors 48 doc/images/$(SLICE)_placed.png
+
+slice-ci: slice-gpl slice-equiv slice-place slice-early slice-floorplan-check
