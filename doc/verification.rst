@@ -1,0 +1,278 @@
+Verification
+============
+
+The block is verified at two levels, the hardened ``transposer_slice`` and the
+whole ``ragged_transposer``, by self-checking testbenches written from the
+Interface specification. Both benches use one reference model as their
+scoreboard. Transfers are checked in order and not by cycle, except where the
+specification gives a cycle: the register port handshake, the busy bits, the
+behaviour of every port during and right after reset, and the descriptor
+latency at the slice.
+
+Reference model
+---------------
+
+The model is the package ``transposer_model_pkg`` (``model/``). It holds the
+register file, the tile mapper and the mask generator as the specification
+describes them, and one scoreboard for each lane.
+
+==============================  ==================================================
+Input                           What the model gives
+==============================  ==================================================
+register write, with the busy   new register contents, WRITE_REFUSED and
+state in its execution cycle    START_REFUSED, W1C of the ERROR bits, and a START
+START                           every descriptor of the batch with all fields, the
+                                write pointer and SEQ continuing since reset,
+                                every mask with its tag, TABLE_GAP
+accepted ingress beat of a      the tile row it lands in and the sideband
+lane                            comparison (ERROR.SLICE, or the slice ``error``)
+egress beat of a lane           comparison with element ``e`` of every row of the
+                                oldest tile, zero past ROWS
+mask beat                       comparison of data and tag
+reset                           reset values of table, BATCH, pointer and counters
+==============================  ==================================================
+
+The model keeps beats that arrive before their descriptor and pairs them when
+it exists, so a beat taken before START is still checked. ``passes_for``
+gives the number of passes for a number of 16-element streams and the slice
+count (three 128-element heads take 3 passes on 8 slices and 4 on 6).
+
+Testbenches
+-----------
+
+Each bench models the partners of its device under test, and every partner is
+reset by the same ``rst_n``. When ``rst_n`` falls the ingress sources drop
+valid and their pending beats, the operand buffers and the mask consumer drop
+what they hold and return no credit, and the register master drops its
+request. Stimulus comes from a seeded generator of the bench's own, so a run
+gives the same traffic in every simulator and from any start state.
+
+===========================  ===============================  ===============================
+Partner                      Slice bench                      Top bench
+===========================  ===============================  ===============================
+ingress source               one lane                         every lane up to NUM_SLICES
+operand buffer               16 entries, credit returned in   one per lane, as at the slice
+                             the next cycle, or held
+mask consumer                none                             16 entries, as above
+register master              none                             queued requests, back to back
+                                                              every third cycle or spaced
+descriptor sender            8 credits, one descriptor per    none, the top's own mapper
+                             cycle, SEQ as the mapper's
+===========================  ===============================  ===============================
+
+The top bench's port widths are drawn for eight lanes, and the slice count is
+read from STATUS.NUM_SLICES after reset. A run ends with ``BENCH PASS`` only
+when every check passed and the scoreboard is empty, with no beat, mask,
+descriptor or register request left over. Every failure prints ``BENCH FAIL``
+with the cycle, and a watchdog of 200,000 cycles ends a hung run.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+=============================================================  ===========================
+Check                                                          Rule
+=============================================================  ===========================
+egress beats equal the model's, tile by tile in descriptor     Egress beat
+order, rows at or past ROWS zero
+masks and tags equal the model's, SEQ continuing since reset   Mask beat
+no egress beat or mask arrives with its consumer holding 16    Egress stream
+``reg_ack`` only in the second cycle after the first cycle of  Register port
+a request, for one cycle, with ``reg_rdata`` zero on a write
+STATUS.MASK_BUSY exact in the execution cycle of every read,   Batch operation, Ordering
+MAPPER_BUSY busy for the first D cycles after START (D         rules
+descriptors) and idle once the last egress beat is out
+ERROR bits never set without a cause, set within 40 cycles     ERROR register
+(SLICE) or 8 cycles (MASK_CREDIT) of it, TABLE_GAP set at the
+end of its batch
+no port moves from E4 up to the first cycle after reset        Reset
+(slice: from the second edge of its reset input)
+no control output unknown once reset has acted                 Reset
+slice ``error`` never set without a cause, descriptor credits  Slice ports
+never above 8
+a descriptor sent to an idle slice returns its credit by       Timing of a descriptor
+cycle 4 (mapper output register as cycle 0)
+=============================================================  ===========================
+
+Nothing is judged before the first reset has acted, because gate-level runs
+start from random states.
+
+Slice runs
+----------
+
+====================  ==============================================  ==============================
+Run                   Drives and checks                               Covers
+====================  ==============================================  ==============================
+``+test=workload``    two batches of 20 segments, lengths uniform     throughput, DR-6
+                      from 1 to 512, ingress always valid, credits
+                      returned in the next cycle, prints
+                      ``FIGURE beats_per_cycle``
+``+test=resets``      4-cycle reset in mid-traffic, then a            Reset, DR-3, DR-4
+                      descriptor and a beat in the first cycle after
+                      it, reset with the operand buffer full, a
+                      credit in the last reset cycle (ignored), a
+                      credit in the first cycle after reset
+                      (counted, so one too many), error cleared by
+                      reset alone
+``+test=shapes``      length 1, length 2,048, 64 segments, segments   DR-1
+                      of 1 to 48 tokens back to back, a batch of 20
+                      tiles followed at once by two more (one of 3
+                      passes), a batch that closes on slot 15
+``+test=flow``        egress credits held for 2,000 cycles (no more   DR-1, DR-3
+                      than both halves and the input buffers taken),
+                      a full descriptor queue with ingress held (one
+                      descriptor leaves, 9 sent), lane paused after
+                      one tile, random gaps on ingress and credits,
+                      one credit too many (error, 16 outstanding at
+                      most)
+``+test=errors``      one wrong sideband field per case (SEG, TOKEN,  Ingress stream
+                      PASS, OP, LAST set early, LAST missing), each
+                      after a reset, and a descriptor out of
+                      sequence (error set, beat stored and sent)
+``+test=swap``        review case below                               DR-1, DR-6
+``+test=random``      12 seeded batches of mixed shapes and passes,   all of the above
+                      with gaps, credit stalls and one reset in
+                      mid-traffic
+====================  ==============================================  ==============================
+
+The swap case runs two batches of two one-row tiles while the operand buffer
+returns only 52 credits, so the counter stands at 4 when the third batch
+(half 0, slot 0, one valid row) becomes the read half. Its egress begins and
+stops for lack of credit. Eight one-token segments then fill half 1 with 16
+one-row tiles and close it, and a 16-row tile for half 0, slot 0 waits in the
+queue. The bench checks that no descriptor of that tile returns a credit while
+half 0 is still read, then returns the credits and checks every beat of the
+old tile, whose rows 1 to 15 must stay zero.
+
+Top runs
+--------
+
+=====================  ============================================  ==========================
+Run                    Drives and checks                             Covers
+=====================  ============================================  ==========================
+``+test=workload``     10 segments, lengths uniform from 1 to        throughput, DR-5, DR-6,
+                       512, 3 passes (24 streams on 8 slices),       DR-7
+                       packed from a random start, every stream
+                       valid and every credit returned in the
+                       next cycle, prints ``FIGURE
+                       beats_per_cycle`` (lowest lane) and
+                       ``FIGURE mask_idle_cycles``, fails on an
+                       idle mask cycle at a segment or pass change
+``+test=resets``       asynchronous 4-cycle reset in mid-traffic,    Reset, DR-3, DR-4
+                       then START, the first beat of every lane
+                       and credits in the first cycle after reset
+                       (egress credit of the last lane and a mask
+                       credit counted as extra, a credit in the
+                       last reset cycle ignored), table and BATCH
+                       back to reset values, reset with every
+                       buffer full, reset during a register
+                       request
+``+test=shapes``       length 1, length 2,048, 64 segments,          DR-1, DR-7
+                       back-to-back segments with packed starts
+                       off the tile grid and 2 passes, a batch of
+                       20 tiles followed by the next as soon as
+                       STATUS shows both walkers idle
+``+test=flow``         egress and mask credits held for 2,000        DR-1, DR-3
+                       cycles, lane 3 paused after one tile for
+                       2,500 cycles (MAPPER_BUSY stays set, the
+                       other lanes go on), random gaps, one extra
+                       egress credit and one extra mask credit
+                       (16 outstanding at most, SLICE bit and
+                       MASK_CREDIT set, only MASK_CREDIT cleared
+                       by W1C)
+``+test=registers``    reset values, unmapped reads and writes,      Register port, DR-2
+                       ``reg_addr[1:0]`` ignored, all 64 entries
+                       written and read back, out-of-range BATCH
+                       and LENGTH refused, W1C, writes and START
+                       refused while only the mapper is busy and
+                       while only the mask generator is busy,
+                       SEGMENT read while busy, STATUS polled back
+                       to back across the fall of MASK_BUSY, a
+                       W1C write against an extra mask credit at
+                       offsets -6 to +1, TABLE_GAP and no flag for
+                       a gap past SEGMENTS
+``+test=errors``       a wrong sideband field on each of lanes 0     Ingress stream, ERROR
+                       to 5, ERROR.SLICE exactly those lanes,
+                       beats stored and sent, SLICE bits read only
+``+test=random``       8 seeded tables with 1 or 2 passes, gaps,     all of the above
+                       credit stalls, batches started as soon as
+                       STATUS shows idle, one reset at a random
+                       phase
+=====================  ============================================  ==========================
+
+The throughput figure of both workload runs is the number of beats a lane
+accepts, divided by the cycles from its first accepted beat of the measured
+batches to its last, taken at the lowest lane. The target is 0.94.
+``FIGURE mask_idle_cycles`` counts the cycles between the first and last mask
+of the batch in which no mask is sent although masks remain and the consumer
+has at least four credits.
+
+Refusals depend on the busy state in the execution cycle, which the bench
+knows only where the run makes it certain: ingress held on every lane with
+more descriptors than the queues take (mapper busy), mask credits held after
+the last egress beat (mask generator busy alone), or a STATUS read that showed
+both walkers idle. A write whose outcome the bench cannot predict fails the
+run as a fault of the bench.
+
+Readings of the specification
+-----------------------------
+
+Where the specification is silent, the benches take the reading below.
+
+=========================================  =========================================
+Case                                       Reading
+=========================================  =========================================
+read of CONTROL, write of STATUS           reads zero, write has no effect
+BATCH write with one field out of range    the whole write is refused
+SEQ of the first mask after reset          0, as for descriptors
+egress with fewer than 4 credits           allowed to wait, only the 16-beat limit
+                                           and the order are checked
+egress credit timing                       a pulse in cycle p is counted at the edge
+                                           that ends cycle p + 1, so a W1C write
+                                           executed in cycle p + 1 meets the event
+descriptor latency seen at the slice       credit pulse no later than 3 cycles
+                                           after ``desc_valid``
+beat in the first cycle after reset        offered with the START request of the
+                                           same cycle, taken once ready rises
+slice reset length                         4 cycles, as seen from a 4-cycle reset at
+                                           the top
+buffers with egress credits held           at most 32 tiles and 3 beats taken (two
+                                           halves, skid buffer, input register)
+=========================================  =========================================
+
+Not covered
+-----------
+
+* Scan shift, and the four-state simulation after reset, which have scripts
+  of their own.
+* The edge on which MAPPER_BUSY falls and the five-cycle descriptor latency
+  at the top, which the ports do not show. The slice run bounds the latency
+  through ``desc_credit``.
+* ERROR.DESC_CREDIT, which no port can provoke. It is only checked to stay
+  clear.
+* TABLE_GAP where START plus LENGTH passes 17 bits.
+* Six slices. The bench reads the count and the model computes the passes
+  from it, but its port widths are drawn for eight.
+* Ready decided from registers alone, which is a structural property.
+
+Running the benches
+-------------------
+
+Both benches run in Verilator with ``--binary --timing`` from the project's
+root, once per plusargs entry, with ``+period_ns=0.833``. Each run takes under
+a second, and all runs of the top bench together take about 3 seconds.
+
+========================  ====================================================
+Bench                     Files, after the RTL
+========================  ====================================================
+``transposer_slice_tb``   ``tb/models/*.sv``, ``model/transposer_model_pkg.sv``,
+                          ``tb/common/transposer_tb_pkg.sv``,
+                          ``tb/slice/transposer_slice_tb.sv``
+``ragged_transposer_tb``  ``tb/models/*.sv``, ``model/transposer_model_pkg.sv``,
+                          ``tb/common/transposer_tb_pkg.sv``,
+                          ``tb/top/ragged_transposer_tb.sv``
+========================  ====================================================
+
+``+seed=N`` changes the traffic. ``+corrupt_beat=N`` inverts one bit of the
+Nth egress beat before it reaches the scoreboard. It is not one of the runs,
+and serves only to show that the scoreboard fails: any run with it must end in
+``BENCH FAIL`` with the beat's tile and both values printed.
