@@ -166,6 +166,11 @@ on ``egress_credit``, and the counter rises by one two cycles later. A credit
 that would take the counter past 16 is dropped and sets the slice's sticky
 error. The consumer must take every beat that is sent.
 
+A slice sends the four beats of one transpose buffer together, and reserves
+their four credits before it reads the SRAM for them. It can therefore wait
+while its counter is 1 to 3, and a consumer that holds back credits sees the
+counter settle at a multiple of four below its depth.
+
 The mask stream works alike with ``mask_valid``, ``mask_credit`` and its own
 counter of 16. An extra mask credit is dropped and sets ERROR.MASK_CREDIT.
 
@@ -183,7 +188,8 @@ in the cycle before ``reg_ack``, and requests are executed in order.
 Addresses are byte addresses of 32-bit registers. ``reg_addr[1:0]`` is
 ignored. A read of an address that is not in the map returns zero, and a
 write to it is acknowledged and has no effect. Bits not listed read as zero
-and ignore writes.
+and ignore writes. CONTROL reads as zero, and a write to STATUS has no
+effect. A write to BATCH with either field out of range is refused whole.
 
 Register map
 ~~~~~~~~~~~~
