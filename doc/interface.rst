@@ -168,8 +168,7 @@ error. The consumer must take every beat that is sent.
 
 A slice sends the four beats of one transpose buffer together, and reserves
 their four credits before it reads the SRAM for them. It can therefore wait
-while its counter is 1 to 3, and a consumer that holds back credits sees the
-counter settle at a multiple of four below its depth.
+while its counter is 1 to 3.
 
 The mask stream works alike with ``mask_valid``, ``mask_credit`` and its own
 counter of 16. An extra mask credit is dropped and sets ERROR.MASK_CREDIT.
