@@ -1,0 +1,44 @@
+Runs
+====
+
+One row for each run that decided something, failed ones included. Slack is
+at SS with 5% derates and 25 ps of setup uncertainty unless the row says
+otherwise. Hold is the worst hold slack at FF. A dash means that the stage
+did not produce the figure. Each run has a short record in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - R1
+     - deb0988, fe20e57
+     - both
+     - synthesis
+     - met (estimate)
+     - 0
+     - --
+     - --
+     - --
+     - 7,301 slice, 1,410 top
+     - `first synthesis and sizing <r01_sizing.rst>`_
+   * - R2
+     - 36ef3c8
+     - slice
+     - detailed placement
+     - +58.6
+     - 0
+     - --
+     - --
+     - --
+     - 2,229 cells, 5,618 SRAM
+     - `slice placed timing <r02_slice_placed.rst>`_
