@@ -46,9 +46,12 @@ read_lef [list \
 flow_source $platform/setRC.tcl
 
 # DFFHQx4 has no scan twin, and scan and clock gate cells are placed by hand
-# or swapped in after the floorplan
+# or swapped in after the floorplan. The fast-corner views of the RVT XOR2
+# and XNOR2 lack an A to Y arc of their slow views, which the router stops at
+# once two corners are loaded.
 set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* \
-    DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL* DLL*]
+    DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL* DLL* \
+    XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R]
 
 set_thread_count [dict get $options -threads]
 

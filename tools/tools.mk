@@ -75,3 +75,14 @@ endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# simulation: $(call simulate,FILE_LIST,TOP,LOG)
+# Runs in four states from an unknown start. Netlists run without delays, so
+# timing checks are off. A $error or a failed assertion fails the run.
+SIM_SEED ?= 1
+SIM_THREADS ?= 2
+define simulate
+$(SIM) sim -f $(1) --top $(2) --seed $(SIM_SEED) --timescale 1ns/1ps -nospecify \
+    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > $(3) 2>&1 \
+    || { tail -20 $(3); echo "simulation of $(2) failed, log $(3)"; exit 1; }
+endef
