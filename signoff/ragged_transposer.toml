@@ -29,3 +29,87 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the asynchronous reset input, sampled by the two-flop reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the top's own chains are inserted after the floorplan; the RTL ties those scan outputs low"
+
+# ports that the locked limits leave out: the clock and reset pins, the scan
+# ports, and the functional ports in shift mode, which keep their budgets
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ingress_ready"
+modes = ["shift"]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ingress_*"
+modes = ["shift"]
+input_ns = [0.0, 0.417]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "egress_*"
+modes = ["shift"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "mask_*"
+modes = ["shift"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 0.458]
+output_ns = [0.0, 0.458]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

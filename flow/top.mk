@@ -1,0 +1,135 @@
+# Include after tools/tools.mk and flow/slice.mk.
+#
+# Every step depends on a stamp that holds the SHA-256 sums of its inputs, and
+# is redone when the content of its inputs changes, not their dates.
+
+TOP := ragged_transposer
+TOP_OUT := build/$(TOP)
+TOP_FLOW := flow/top
+THREADS ?= 8
+
+TOP_RTL ?= rtl/common/clock_gate.sv rtl/common/reset_synchronizer.sv $(sort $(wildcard rtl/top/*.sv))
+TOP_SDC := constraints/$(TOP)/func.sdc
+TOP_CONSTRAINTS := $(sort $(wildcard constraints/$(TOP)/*.sdc))
+TOP_NETLIST := $(TOP_OUT)/synth/$(TOP).v
+
+# the slice as the top sees it: its abstract and its slow-corner timing view
+TOP_SLICE_LEF ?= $(SLICE_OUT)/views/$(SLICE).lef
+TOP_SLICE_LIB ?= $(SLICE_OUT)/views/$(SLICE)_ss.lib
+TOP_SLICE_VIEWS := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
+
+TOP_ENV := TOP_OUT=$(TOP_OUT) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_THREADS=$(THREADS) \
+    TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB)
+TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/checks.tcl tools/tools.mk tools/layout_stage.tcl
+
+top_stamp = $(TOP_OUT)/stamps/$(1).sha256
+
+$(TOP_OUT)/stamps/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+# The slice is kept as a black box: its ports are taken from the slice RTL.
+TOP_SLICE_BOX := $(TOP_OUT)/synth/$(SLICE)_box.sv
+
+$(TOP_SLICE_BOX): rtl/slice/$(SLICE).sv
+	@mkdir -p $(@D)
+	{ echo '(* blackbox *)'; \
+	  awk '/^module $(SLICE)/ { keep = 1 } keep { print } keep && /^\);/ { exit }' $<; \
+	  echo endmodule; } > $@
+
+$(TOP_NETLIST): $(call top_stamp,synth)
+	@mkdir -p $(@D)
+	$(call synthesize,$(TOP),$(TOP_SDC),$(@D),$(TOP_SLICE_BOX) $(TOP_RTL))
+
+$(call top_stamp,synth): $(TOP_SLICE_BOX) $(TOP_RTL) $(TOP_CONSTRAINTS) tools/synth.tcl tools/tools.mk
+
+# layout stages: each reads the database of the stage before
+define top_stage
+$(TOP_OUT)/$(1).odb $(TOP_OUT)/$(1).def &: $(call top_stamp,$(1))
+	@mkdir -p $(TOP_OUT)/logs
+	$(TOP_ENV) $$(call layout_stage,$(TOP_FLOW)/$(1).tcl,$(TOP_OUT)/logs/$(1).log)
+
+$(call top_stamp,$(1)): $(TOP_FLOW)/$(1).tcl $(TOP_COMMON) $(2)
+endef
+
+$(eval $(call top_stage,1_floorplan,$(TOP_NETLIST) $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS)))
+$(eval $(call top_stage,2_taps,$(TOP_OUT)/1_floorplan.def))
+$(eval $(call top_stage,3_power_grid,$(TOP_OUT)/2_taps.def))
+$(eval $(call top_stage,4_port_buffers,$(TOP_OUT)/3_power_grid.def $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS)))
+$(eval $(call top_stage,5_scan_swap,$(TOP_OUT)/4_port_buffers.def))
+$(eval $(call top_stage,6_global_place,$(TOP_OUT)/5_scan_swap.def $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS)))
+$(eval $(call top_stage,7_scan_stitch,$(TOP_OUT)/6_global_place.def $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS)))
+$(eval $(call top_stage,8_detail_place,$(TOP_OUT)/7_scan_stitch.def $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS)))
+
+# placed timing at the slow corner, in each mode
+$(TOP_OUT)/reports/placed_%.txt: $(call top_stamp,9_timing_%)
+	@mkdir -p $(TOP_OUT)/logs
+	$(TOP_ENV) TOP_SDC=constraints/$(TOP)/$*.sdc TOP_MODE=$* \
+	    $(call layout_report,$(TOP_FLOW)/9_timing.tcl,$(TOP_OUT)/logs/9_timing_$*.log)
+	@cat $@
+
+$(call top_stamp,9_timing_func) $(call top_stamp,9_timing_shift): \
+    $(TOP_FLOW)/9_timing.tcl $(TOP_COMMON) $(TOP_OUT)/8_detail_place.def $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS)
+
+# feed points of the bumps on the M9 straps, for the IR-drop check
+$(TOP_OUT)/reports/power_sources.toml: $(call top_stamp,power_sources)
+	@mkdir -p $(TOP_OUT)/logs
+	$(TOP_ENV) $(call layout_report,$(TOP_FLOW)/power_sources.tcl,$(TOP_OUT)/logs/power_sources.log)
+
+$(call top_stamp,power_sources): $(TOP_FLOW)/power_sources.tcl $(TOP_COMMON) $(TOP_OUT)/3_power_grid.def
+
+# static drop estimate on the placed grid, fed at those points
+$(TOP_OUT)/reports/ir_estimate.txt: $(call top_stamp,ir_estimate)
+	@mkdir -p $(TOP_OUT)/logs
+	$(TOP_ENV) $(call layout_report,$(TOP_FLOW)/ir_estimate.tcl,$(TOP_OUT)/logs/ir_estimate.log)
+	@cat $@
+
+$(call top_stamp,ir_estimate): $(TOP_FLOW)/ir_estimate.tcl $(TOP_COMMON) $(TOP_OUT)/8_detail_place.def \
+    $(TOP_OUT)/reports/power_sources.toml $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS)
+
+.PHONY: top-synth top-floorplan top-gpl top-place top-timing top-power-sources top-ir \
+    top-early top-floorplan-check top-floorplan-check-bad top-image top-ci
+
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP_OUT)/3_power_grid.def
+top-gpl: $(TOP_OUT)/7_scan_stitch.def
+top-place: $(TOP_OUT)/8_detail_place.def
+top-timing: $(TOP_OUT)/reports/placed_func.txt $(TOP_OUT)/reports/placed_shift.txt
+top-power-sources: $(TOP_OUT)/reports/power_sources.toml
+top-ir: $(TOP_OUT)/reports/ir_estimate.txt
+
+# constraints and taps of the placed top
+top-early: $(TOP_OUT)/8_detail_place.def
+	signoff run signoff/$(TOP).toml --early $(TOP_OUT)/8_detail_place.def --out build/signoff/early-$(TOP)
+
+# floorplan targets of the placed top
+TOP_CHECK_ENV := $(TOP_ENV) TOP_CHECK_SETTINGS=$(TOP_FLOW)/settings.tcl
+
+top-floorplan-check: $(TOP_OUT)/8_detail_place.def
+	$(TOP_CHECK_ENV) TOP_CHECK_DEF=$< openroad -exit -no_init checks/top_floorplan_check.tcl
+
+# the check must fail on a top with known faults
+top-floorplan-check-bad: $(TOP_OUT)/8_detail_place.def
+	@mkdir -p $(TOP_OUT)/logs
+	$(TOP_CHECK_ENV) GOOD_DEF=$< BAD_DEF=$(TOP_OUT)/floorplan_bad.def \
+	    openroad -exit -no_init tests/cases/top_floorplan_check/break_top.tcl > $(TOP_OUT)/logs/floorplan_bad.log 2>&1 \
+	    || { tail -5 $(TOP_OUT)/logs/floorplan_bad.log; exit 1; }
+	if $(TOP_CHECK_ENV) TOP_CHECK_DEF=$(TOP_OUT)/floorplan_bad.def \
+	    openroad -exit -no_init checks/top_floorplan_check.tcl > $(TOP_OUT)/logs/floorplan_check_bad.log 2>&1; \
+	    then echo "top floorplan check passed a top with faults"; exit 1; fi
+	grep -E '^FAIL' $(TOP_OUT)/logs/floorplan_check_bad.log
+
+# small picture for the README
+top-image: $(TOP_OUT)/8_detail_place.def
+	@mkdir -p $(TOP_OUT)/logs
+	$(TOP_ENV) TOP_PICTURE_DEF=$< TOP_PICTURE=$(abspath $(TOP_OUT)/reports/placed.png) \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init $(TOP_FLOW)/picture.tcl \
+	    > $(TOP_OUT)/logs/picture.log 2>&1 || { tail -5 $(TOP_OUT)/logs/picture.log; exit 1; }
+	convert $(TOP_OUT)/reports/placed.png -resize 900x -colors 48 doc/images/$(TOP)_placed.png
+
+top-ci: top-gpl top-early top-floorplan-check top-floorplan-check-bad
