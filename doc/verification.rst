@@ -116,7 +116,9 @@ Run                   Drives and checks                               Covers
 ``+test=shapes``      length 1, length 2,048, 64 segments, segments   DR-1
                       of 1 to 48 tokens back to back, a batch of 20
                       tiles followed at once by two more (one of 3
-                      passes), a batch that closes on slot 15
+                      passes), a batch that closes on slot 15, a
+                      batch of 32 passes, 64 segments of 1 to 3
+                      tokens in 2 passes
 ``+test=flow``        egress credits held for 2,000 cycles (no more   DR-1, DR-3
                       than both halves and the input buffers taken),
                       a full descriptor queue with ingress held (one
@@ -124,12 +126,16 @@ Run                   Drives and checks                               Covers
                       one tile, random gaps on ingress and credits,
                       one credit too many (error, 16 outstanding at
                       most)
-``+test=errors``      one wrong sideband field per case (SEG, TOKEN,  Ingress stream
+``+test=errors``      one wrong sideband field per case (SEG, TOKEN,  Ingress stream, DR-14
                       PASS, OP, LAST set early, LAST missing), each
-                      after a reset, and a descriptor out of
-                      sequence (error set, beat stored and sent)
-``+test=swap``        review case below                               DR-1, DR-6
-``+test=random``      12 seeded batches of mixed shapes and passes,   all of the above
+                      after a reset, a descriptor out of sequence
+                      (error set, beat stored and sent), and an old
+                      beat offered after a reset by a source that is
+                      not reset (error set, cleared by the next
+                      reset)
+``+test=swap``        review case below                               DR-12, DR-6
+``+test=random``      12 seeded batches of mixed shapes, a quarter    all of the above
+                      of them short segments in 4 to 32 passes,
                       with gaps, credit stalls and one reset in
                       mid-traffic
 ====================  ==============================================  ==============================
@@ -141,7 +147,16 @@ stops for lack of credit. Eight one-token segments then fill half 1 with 16
 one-row tiles and close it, and a 16-row tile for half 0, slot 0 waits in the
 queue. The bench checks that no descriptor of that tile returns a credit while
 half 0 is still read, then returns the credits and checks every beat of the
-old tile, whose rows 1 to 15 must stay zero.
+old tile, whose rows 1 to 15 must stay zero. The run fails unless all 384
+egress beats of the case reached the scoreboard, and an inverted bit in any
+of the old tile's beats (``+corrupt_beat=65`` to ``80``) fails it.
+
+In the stale beat case the operand buffer holds its credits until ingress
+stalls with a beat offered. The source then keeps that beat through a 4-cycle
+reset, as a memory controller would that is not reset with ``rst_n``. The
+slice takes it once ready rises and pairs it with row 0 of the next batch's
+first tile, so ``error`` must be set. The last beat of that batch is left
+without a tile, and the next reset removes it.
 
 Top runs
 --------
@@ -157,20 +172,22 @@ Run                    Drives and checks                             Covers
                        beats_per_cycle`` (lowest lane) and
                        ``FIGURE mask_idle_cycles``, fails on an
                        idle mask cycle at a segment or pass change
-``+test=resets``       asynchronous 4-cycle reset in mid-traffic,    Reset, DR-3, DR-4
-                       then START, the first beat of every lane
+``+test=resets``       asynchronous 4-cycle reset in mid-traffic,    Reset, DR-3, DR-4,
+                       then START, the first beat of every lane      DR-13
                        and credits in the first cycle after reset
                        (egress credit of the last lane and a mask
                        credit counted as extra, a credit in the
                        last reset cycle ignored), table and BATCH
                        back to reset values, reset with every
                        buffer full, reset during a register
-                       request
+                       request, six resets of the idle block
+                       (below)
 ``+test=shapes``       length 1, length 2,048, 64 segments,          DR-1, DR-7
                        back-to-back segments with packed starts
                        off the tile grid and 2 passes, a batch of
                        20 tiles followed by the next as soon as
-                       STATUS shows both walkers idle
+                       STATUS shows both walkers idle, a batch of
+                       32 passes
 ``+test=flow``         egress and mask credits held for 2,000        DR-1, DR-3
                        cycles, lane 3 paused after one tile for
                        2,500 cycles (MAPPER_BUSY stays set, the
@@ -190,14 +207,32 @@ Run                    Drives and checks                             Covers
                        W1C write against an extra mask credit at
                        offsets -6 to +1, TABLE_GAP and no flag for
                        a gap past SEGMENTS
-``+test=errors``       a wrong sideband field on each of lanes 0     Ingress stream, ERROR
-                       to 5, ERROR.SLICE exactly those lanes,
-                       beats stored and sent, SLICE bits read only
+``+test=errors``       a wrong sideband field on each of lanes 0     Ingress stream, ERROR,
+                       to 5, ERROR.SLICE exactly those lanes,        DR-14
+                       beats stored and sent, SLICE bits read
+                       only, the last lane's source not reset
+                       (below)
 ``+test=random``       8 seeded tables with 1 or 2 passes, gaps,     all of the above
                        credit stalls, batches started as soon as
                        STATUS shows idle, one reset at a random
                        phase
 =====================  ============================================  ==========================
+
+The idle resets of the reset run move ``rst_n`` between clock edges, at
+phases of 0.10 to 0.90 of the period after a falling edge, and hold it low
+for 4.0 to 4.6 cycles, with STATUS reads queued around each reset. With every
+lane idle, each lane's ``ingress_ready`` must be high in the cycle that ends
+at ``E4``, low from ``E4`` on, and high again on one edge for all lanes, no
+earlier than the edge that ends the first cycle after reset (``R4``). The
+quiet check of every run holds ``egress_valid``, ``mask_valid`` and
+``reg_ack`` low over the same edges. A top whose columns entered reset one
+edge apart fails both checks.
+
+In the stale beat case every operand buffer and the mask consumer hold their
+credits until the last lane stalls with a beat offered. That lane's source
+then keeps its beat through a reset in mid-batch, while every other partner
+is reset. After the next START, ERROR.SLICE must be set for the last lane
+alone, and a further reset must clear it.
 
 The throughput figure of both workload runs is the number of beats a lane
 accepts, divided by the cycles from its first accepted beat of the measured
@@ -212,6 +247,9 @@ more descriptors than the queues take (mapper busy), mask credits held after
 the last egress beat (mask generator busy alone), or a STATUS read that showed
 both walkers idle. A write whose outcome the bench cannot predict fails the
 run as a fault of the bench.
+
+Between them the runs of each bench drive every PASS value from 0 to 31,
+segment indices 0 to 63 and token indices 0 to 2,047.
 
 Readings of the specification
 -----------------------------
@@ -237,7 +275,53 @@ slice reset length                         4 cycles, as seen from a 4-cycle rese
                                            the top
 buffers with egress credits held           at most 32 tiles and 3 beats taken (two
                                            halves, skid buffer, input register)
+``egress_data``, ``mask_data`` and         not specified and not checked (the RTL
+``mask_tag`` while their valid is low      keeps the last egress beat, and the mask
+                                           outputs follow the generator's walk)
+slice reset shorter than 4 cycles          not specified and never driven
 =========================================  =========================================
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures line and branch coverage over all runs of a
+bench, and draws mutants of the RTL (30 over all modules and 20 more in
+control logic) that some run must catch. At the top the draw also takes in
+the slices' RTL.
+
+=====================  ==========  ==========  ===============  ===============
+Level                  Lines       Branches    Mutants caught   Control mutants
+                                                                caught
+=====================  ==========  ==========  ===============  ===============
+``transposer_slice``   237 of 237  69 of 69    29 of 30         20 of 20
+``ragged_transposer``  489 of 489  158 of 158  30 of 30         19 of 20
+=====================  ==========  ==========  ===============  ===============
+
+The batch of 32 passes catches two mutants that need a large PASS: bit 3 of
+the slice's registered PASS stuck at 0 (PASS 8 and above), and bit 2 of PASS
+stuck at 0 in the descriptor queue's output multiplexer of a slice at the top
+(PASS 4 and above). Two mutants survive, and no run within the specification
+can reach either.
+
+==============================================  ==============================================
+Survivor                                        Why no run reaches it
+==============================================  ==============================================
+slice, read rotator: reset value of the read    The stuck valid starts four egress beats only
+data valid register stuck at 1                  if the pipeline's quad index still holds 3 when
+                                                reset ends, which takes a slice reset of 3
+                                                edges or fewer. The minimum reset of 4 cycles
+                                                clears the index first.
+top, a slice's half control: ``~closed`` stuck  It lets a descriptor for the closed write half
+at 1 in the write-open term                     leave before the swap. The mapper always names
+                                                the other half after a CLOSE, so the mutant is
+                                                equivalent at the top, and its proof does not
+                                                finish in the time the command allows.
+==============================================  ==============================================
+
+Three further mutants are set aside by the command's own rules: a clock
+gate's test enable stuck at 0 and the load enable of the slice's close slot
+register stuck at 1, which show only with ``scan_en`` high, and a read enable
+of the idle half stuck at 1, which changes only reads that no output uses.
 
 Not covered
 -----------
@@ -253,13 +337,16 @@ Not covered
 * Six slices. The bench reads the count and the model computes the passes
   from it, but its port widths are drawn for eight.
 * Ready decided from registers alone, which is a structural property.
+* Resets shorter than the specified 4 cycles, and the values of
+  ``egress_data``, ``mask_data`` and ``mask_tag`` while their valid is low.
 
 Running the benches
 -------------------
 
 Both benches run in Verilator with ``--binary --timing`` from the project's
-root, once per plusargs entry, with ``+period_ns=0.833``. Each run takes under
-a second, and all runs of the top bench together take about 3 seconds.
+root, once per plusargs entry, with ``+period_ns=0.833``. Each bench has seven
+runs. Leaving out the build, the seven runs of the slice bench take about
+0.3 s together and those of the top bench about 2 s.
 
 ========================  ====================================================
 Bench                     Files, after the RTL
@@ -271,6 +358,14 @@ Bench                     Files, after the RTL
                           ``tb/common/transposer_tb_pkg.sv``,
                           ``tb/top/ragged_transposer_tb.sv``
 ========================  ====================================================
+
+Two faults are kept as patches in ``tests/cases/bench/``, to be applied to a
+copy of the RTL, and show that the reset and stale beat checks fail. With
+``late_column_reset.patch`` the slices of one column enter and leave reset an
+edge late, and the top's reset run fails on both the idle resets and the
+quiet check. With ``no_sideband_check.patch`` a slice ignores every sideband
+mismatch, and the error runs of both benches fail, on the stale beat as on
+the wrong fields.
 
 ``+seed=N`` changes the traffic. ``+corrupt_beat=N`` inverts one bit of the
 Nth egress beat before it reaches the scoreboard. It is not one of the runs,

@@ -72,6 +72,7 @@ module transposer_slice_tb;
 
   // ingress source
   bit ingress_hold = 0;
+  bit stale_source = 0;
   int pause_after = -1;
   int unsigned gap_percent = 0;
   int corrupt_at = -1;
@@ -99,6 +100,13 @@ module transposer_slice_tb;
   function void partners_reset();
     model.reset();
     source.clear();
+
+    // a source that ignores reset keeps the beat it offers
+    if (stale_source && ingress_valid) begin
+      source.data.push_back(ingress_data);
+      source.side.push_back(ingress_side);
+    end
+
     sink.reset();
     desc_credits = DescriptorCredits;
     desc_sent = 0;
@@ -219,7 +227,8 @@ module transposer_slice_tb;
 
     // drive the next cycle
     if (in_reset) begin
-      ingress_valid <= 0;
+      if (!stale_source)
+        ingress_valid <= 0;
       desc_valid <= 0;
       egress_credit <= credit_in_last_reset_cycle;
       credit_in_last_reset_cycle = 0;
@@ -310,6 +319,21 @@ module transposer_slice_tb;
       if (waited > limit) begin
         fail($sformatf("%s did not finish: %s, descriptors unsent %0d, credits out %0d", what, model.outstanding(),
                        model.descriptors.size(), desc_sent - desc_returned));
+        finish_run();
+      end
+    end
+    step(4);
+  endtask
+
+  // every described tile sent, beats with no tile left waiting
+  task automatic wait_tiles(string what, int unsigned limit = 60000);
+    int unsigned waited;
+    waited = 0;
+    while (model.tiles_left(0) > 0 || model.descriptors.size() > 0 || desc_sent != desc_returned) begin
+      step(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s did not finish: %s", what, model.outstanding()));
         finish_run();
       end
     end
@@ -449,6 +473,13 @@ module transposer_slice_tb;
     // a close on slot 15 and on the batch end in the same tile
     begin_batch('{16 * 8});
     wait_idle("batch ending on slot 15");
+
+    // every pass number, and segment 63 in a later pass
+    begin_batch('{1, 33}, 32);
+    wait_idle("32 passes");
+    random_lengths(lengths, 64, 1, 3);
+    begin_batch(lengths, 2);
+    wait_idle("64 segments in 2 passes");
     check_error("shapes");
   endtask
 
@@ -540,6 +571,34 @@ module transposer_slice_tb;
     begin_batch('{40, 21});
     wait_idle("descriptor out of sequence");
     check_error("descriptor out of sequence");
+
+    // a source that is not reset offers its old beat as the first of the next batch
+    assert_reset();
+    release_reset(4);
+    sink.hold = 1;
+    begin_batch('{600});
+    step(700);
+    if (!(ingress_valid && !ingress_ready))
+      fail("stale beat case: ingress is not stalled with a beat offered before reset");
+    stale_source = 1;
+    assert_reset();
+    release_reset(4);
+    stale_source = 0;
+    if (beats_accepted + source.size() != 1)
+      fail($sformatf("stale beat case: %0d beats kept by the source, expected 1", beats_accepted + source.size()));
+    begin_batch('{40, 21});
+    wait_tiles("batch after a stale beat");
+    if (!model.slice_error[0])
+      fail("stale beat case: the old beat agrees with the first row of the batch");
+    check_error("stale beat after reset");
+
+    // the beat left over has no tile, and only a reset removes it
+    assert_reset();
+    release_reset(4);
+    check_error("reset after the stale beat");
+    begin_batch('{5});
+    wait_idle("batch after the stale beat");
+    check_error("batch after the stale beat");
   endtask
 
   task automatic run_swap();
@@ -569,6 +628,10 @@ module transposer_slice_tb;
     sink.budget = -1;
     wait_idle("swap case");
     check_error("swap case");
+
+    // the scoreboard compares every beat, so the old tile's 16 are among them
+    if (egress_beats != 16 * (before_last_tile + 2))
+      fail($sformatf("%0d egress beats compared in the swap case, expected %0d", egress_beats, 16 * (before_last_tile + 2)));
   endtask
 
   // seeded mix of batch shapes, stalls on both streams and a reset in mid-traffic
@@ -578,8 +641,13 @@ module transposer_slice_tb;
     for (int batch = 0; batch < 12; batch++) begin
       gap_percent = rng.below(4) * 15;
       credit_delay_percent = rng.below(4) * 20;
-      random_lengths(lengths, rng.range(1, 12), 1, rng.below(2) ? 48 : 400);
-      begin_batch(lengths, rng.range(1, 3));
+      if (rng.below(4) == 0) begin
+        random_lengths(lengths, rng.range(1, 3), 1, 40);
+        begin_batch(lengths, rng.range(4, 32));
+      end else begin
+        random_lengths(lengths, rng.range(1, 12), 1, rng.below(2) ? 48 : 400);
+        begin_batch(lengths, rng.range(1, 3));
+      end
       if (batch == 5) begin
         step(rng.range(50, 600));
         assert_reset();

@@ -44,8 +44,9 @@ module ragged_transposer_tb;
   logic [4*Lanes+3:0] scan_in = '0;
   logic [4*Lanes+3:0] scan_out;
 
-  // partners drop what they drive as soon as rst_n falls
-  wire [Lanes-1:0] ingress_valid = ingress_valid_q & {Lanes{rst_n}};
+  // partners drop what they drive as soon as rst_n falls, but for a source that ignores reset
+  logic [Lanes-1:0] stale_lanes = '0;
+  wire [Lanes-1:0] ingress_valid = ingress_valid_q & ({Lanes{rst_n}} | stale_lanes);
   wire [Lanes-1:0] egress_credit = egress_credit_q & {Lanes{rst_n}};
   wire mask_credit = mask_credit_q & rst_n;
   wire reg_req = reg_req_q & rst_n;
@@ -91,6 +92,11 @@ module ragged_transposer_tb;
   bit reset_seen = 0;
   int reset_edge = -1;
   int release_edge = -1;
+
+  // per lane: ready at E0, the first edge count from E0 that sees it low, and the first from R0 that sees it high again
+  bit ready_at_reset[Lanes];
+  int ready_fall[Lanes];
+  int ready_rise[Lanes];
 
   // register master
   request_t reg_queue[$];
@@ -151,6 +157,10 @@ module ragged_transposer_tb;
     model.reset();
     for (int l = 0; l < Lanes; l++) begin
       source[l].clear();
+      if (stale_lanes[l] && ingress_valid_q[l]) begin
+        source[l].data.push_back(ingress_data[256 * l +: 256]);
+        source[l].side.push_back(ingress_side[24 * l +: 24]);
+      end
       sink[l].reset();
       beats_accepted[l] = 0;
       corrupt_at[l] = -1;
@@ -316,6 +326,23 @@ module ragged_transposer_tb;
       reset_edge++;
     end
 
+    // edges on which each lane's ready falls and rises
+    if (reset_seen) begin
+      for (int l = 0; l < Lanes; l++) begin
+        if (reset_edge == 0) begin
+          ready_at_reset[l] = ingress_ready[l];
+          ready_fall[l] = -1;
+          ready_rise[l] = -1;
+        end
+        if (ready_fall[l] < 0 && ingress_ready[l] === 1'b0)
+          ready_fall[l] = reset_edge;
+        else if (ready_fall[l] >= 0 && ready_rise[l] < 0 && release_edge >= 0 && ingress_ready[l] === 1'b1)
+          ready_rise[l] = release_edge;
+      end
+      if (in_reset && (ingress_valid & ingress_ready & stale_lanes) != '0)
+        fail("a beat of the source that ignores reset was taken before the reset acted");
+    end
+
     // no port moves from E4 to the first cycle after reset
     if (reset_seen && reset_edge >= 5 && (in_reset || release_edge <= 4)) begin
       quiet_edges_checked++;
@@ -403,7 +430,7 @@ module ragged_transposer_tb;
         bit drained;
         drained = 1;
         for (int l = 0; l < num_slices; l++)
-          if (!model.lane_idle(l))
+          if (model.tiles_left(l) > 0)
             drained = 0;
         if (drained)
           egress_end = cycle;
@@ -423,7 +450,7 @@ module ragged_transposer_tb;
     mask_inflight[1] = mask_inflight[0];
     mask_inflight[0] = 0;
     if (in_reset) begin
-      ingress_valid_q <= '0;
+      ingress_valid_q <= ingress_valid_q & stale_lanes;
       mask_credit_q <= 0;
       reg_req_q <= 0;
       egress_credit_q <= '0;
@@ -636,7 +663,7 @@ module ragged_transposer_tb;
     rst_n = 0;
   endtask
 
-  task automatic release_reset(int unsigned cycles);
+  task automatic release_reset(real cycles);
     #($rtoi(cycles * period_ns * 1000.0) * 1ps);
     rst_n = 1;
   endtask
@@ -644,6 +671,43 @@ module ragged_transposer_tb;
   task automatic wait_reset_done();
     while (in_reset || release_edge < 5)
       step(1);
+  endtask
+
+  // every lane's ready falls at E4 and rises on one edge, no earlier than R4
+  task automatic check_ready_edges(string what);
+    while (release_edge < 12)
+      step(1);
+    for (int l = 0; l < num_slices; l++) begin
+      if (!ready_at_reset[l])
+        fail($sformatf("%s: lane %0d ready was low when rst_n fell", what, l));
+      else if (ready_fall[l] != 5)
+        fail($sformatf("%s: lane %0d ready fell at edge E%0d, expected E4", what, l, ready_fall[l] - 1));
+      if (ready_rise[l] < 0)
+        fail($sformatf("%s: lane %0d ready still low at edge R11", what, l));
+      else if (ready_rise[l] < 5)
+        fail($sformatf("%s: lane %0d ready rose at edge R%0d, before the first cycle after reset ended", what, l,
+                       ready_rise[l] - 1));
+      if (ready_rise[l] != ready_rise[0])
+        fail($sformatf("%s: lane %0d ready rose at edge R%0d, lane 0 at R%0d", what, l, ready_rise[l] - 1,
+                       ready_rise[0] - 1));
+    end
+    $display("cycle %0d: %s: ready fell at E%0d and rose at R%0d on every lane", cycle, what, ready_fall[0] - 1,
+             ready_rise[0] - 1);
+  endtask
+
+  // every described tile and every mask sent, beats with no tile left waiting
+  task automatic wait_tiles(string what, int unsigned limit = 60000);
+    int unsigned waited;
+    waited = 0;
+    while (batch_running || model.masks.size() > 0) begin
+      step(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s did not finish: %s", what, model.outstanding()));
+        finish_run();
+      end
+    end
+    step(4);
   endtask
 
   function automatic void random_lengths(ref int unsigned lengths[$], input int unsigned count, int unsigned low,
@@ -751,6 +815,24 @@ module ragged_transposer_tb;
     check_errors();
     run_batch('{5, 27}, 1, "batch after a long reset");
     check_errors();
+
+    // idle block, rst_n moved at several phases between edges and register reads around the reset
+    for (int i = 0; i < 6; i++) begin
+      real phase;
+      real length;
+      phase = (i < 3) ? 0.1 + 0.15 * i : 0.6 + 0.15 * (i - 3);
+      length = (i % 2) ? 4.0 : 4.0 + 0.1 * (i + 2);
+      repeat (6)
+        void'(post(0, AddrStatus));
+      step(3 + 2 * i);
+      assert_reset(phase);
+      release_reset(length);
+      wait_reset_done();
+      check_ready_edges($sformatf("reset at phase %0.2f, %0.1f cycles long", phase, length));
+      wait_queue();
+    end
+    run_batch('{18}, 1, "batch after the idle resets");
+    check_errors();
   endtask
 
   task automatic run_shapes();
@@ -777,6 +859,9 @@ module ragged_transposer_tb;
     program_table('{16 * 8}, 1);
     start_batch();
     wait_batch("batches back to back");
+
+    // every pass number
+    run_batch('{1, 33}, 32, "32 passes");
     check_errors();
   endtask
 
@@ -1074,6 +1159,44 @@ module ragged_transposer_tb;
     reg_write_wait(AddrError, 32'h0000_00FF);
     check_errors();
     run_batch('{7}, 1, "batch after sideband errors");
+    check_errors();
+
+    // the source of the last lane is not reset and offers its old beat after a reset in mid-batch
+    stale_error_case(num_slices - 1);
+  endtask
+
+  task automatic stale_error_case(int unsigned lane);
+    for (int l = 0; l < num_slices; l++)
+      sink[l].hold = 1;
+    mask_sink.hold = 1;
+    program_table('{600}, 1);
+    start_batch();
+    step(900);
+    if (!(ingress_valid_q[lane] && !ingress_ready[lane]))
+      fail($sformatf("lane %0d is not stalled with a beat offered before the reset", lane));
+    stale_lanes[lane] = 1;
+    assert_reset(0.4);
+    release_reset(4);
+    wait_reset_done();
+    stale_lanes = '0;
+    if (beats_accepted[lane] + source[lane].size() != 1)
+      fail($sformatf("lane %0d: %0d beats kept by the source that ignores reset, expected 1", lane,
+                     beats_accepted[lane] + source[lane].size()));
+
+    program_table('{40, 21}, 1);
+    start_batch();
+    wait_tiles("batch after a stale beat");
+    step(40);
+    if (!model.slice_error[lane])
+      fail($sformatf("lane %0d: the old beat agrees with the first row of the batch", lane));
+    check_errors();
+
+    // the beat left over has no tile, and only a reset removes it
+    assert_reset(0.6);
+    release_reset(4);
+    wait_reset_done();
+    check_errors();
+    run_batch('{9}, 1, "batch after the stale beat");
     check_errors();
   endtask
 
