@@ -342,6 +342,10 @@ Port                 Dir    Width  Function
 ``scan_out``         out    4      chain outputs
 ===================  =====  =====  =============================================
 
+The slice's ``rst_n`` is synchronous. It is registered once at the pin and
+then resets every flop of the slice, and it must be low for at least 4 cycles,
+as the top's column register gives it.
+
 The slice keeps up to 8 descriptors in a queue. The top sends a descriptor to
 a slice only while it holds one of that slice's 8 credits. A descriptor
 leaves the queue for the bank address register when the tile before it is

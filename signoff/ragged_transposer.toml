@@ -113,3 +113,7 @@ input_ns = [0.0, 0.458]
 output_ns = [0.0, 0.458]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[fault]]
+patch = "tests/cases/bench/late_column_reset.patch"
+fails = "bench"
