@@ -24,20 +24,21 @@ set core [$block getCoreArea]
 verdict outline [expr {[$die dx] == [$die dy] && [$core dx] == [$core dy]}] \
     [format "die %.3f x %.3f um, core %.3f x %.3f um" [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
 
-# utilization: cells, taps and macros over the core
+# utilization: cells, taps and macros over the core, without fill
 set used 0.0
 set macros {}
 set taps {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} { lappend macros $inst }
     if {[$master getType] eq "CORE_WELLTAP"} { lappend taps $inst }
 }
 set utilization [expr {100 * $used / ([um [$core dx]] * [um [$core dy]])}]
 if {$stage eq "final"} {
-    verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_band}] \
-        [format "%.1f%% in the final layout, target %.1f%% +- %.1f" $utilization $target_utilization $utilization_band]
+    verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+        [format "%.1f%% in the final layout, target %.1f%% +- %.1f" $utilization $target_utilization $utilization_tolerance]
 } else {
     verdict utilization [expr {$utilization < $target_utilization}] \
         [format "%.1f%% at placement, below the final target of %.1f%%" $utilization $target_utilization]
@@ -121,7 +122,15 @@ if {$bare} {
     set ok 0
     append text " $bare rows without a tap;"
 }
-verdict keep-outs $ok "halo $macro_halo um round every SRAM, [llength [$block getRows]] rows, [llength $taps] taps;$text"
+set short 0
+foreach row [$block getRows] {
+    if {[um [[$row getBBox] dx]] < $min_row_length} { incr short }
+}
+if {$short} {
+    set ok 0
+    append text " $short rows shorter than $min_row_length um;"
+}
+verdict keep-outs $ok "halo $macro_halo um round every SRAM, [llength [$block getRows]] rows of $min_row_length um or more, [llength $taps] taps;$text"
 
 # pins: edge, layer and the west group at mid-height
 proc pin_side {bterm} {
@@ -223,7 +232,7 @@ for {set y [expr {[$die yMin] + $pitch / 2}]} {$y < [$die yMax]} {incr y $pitch}
     }
 }
 set ok [expr {$tracks > 0 && 3 * $reserved >= $tracks}]
-set text ""
+set text_bands ""
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
@@ -231,15 +240,46 @@ foreach net [$block getNets] {
             foreach band $bands {
                 if {[$wire yMin] < [lindex $band 1] && [lindex $band 0] < [$wire yMax]} {
                     set ok 0
-                    append text " [$net getName] strap at [format %.3f [um [$wire yMin]]] um lies in a band;"
+                    append text_bands " [$net getName] strap at [format %.3f [um [$wire yMin]]] um lies in a band;"
                     break
                 }
             }
         }
     }
 }
+# signal wires and vias on M6, read from the DEF's routing
+set channel [open $env(CHECK_DEF)]
+set text [read $channel]
+close $channel
+set start [string first "\nNETS " $text]
+set end [string first "\nEND NETS" $text]
+set signal 0
+if {$start >= 0} {
+    foreach line [split [string range $text $start $end] "\n"] {
+        if {![regexp {(?:ROUTED|NEW) (M\d+) (.*)$} $line -> layer rest]} continue
+        set via [regexp {VIA56} $rest]
+        if {$layer ne "M6" && !$via} continue
+        set ys {}
+        set y ""
+        foreach {- point_y} [regexp -all -inline {\( \S+ (\S+)(?: \S+)? \)} $rest] {
+            if {$point_y ne "*"} { set y $point_y }
+            lappend ys $y
+        }
+        if {$via && $layer ne "M6"} { set ys [lrange $ys end end] }
+        set half [expr {[$m6 getWidth] / 2}]
+        foreach y $ys {
+            foreach band $bands {
+                if {$y - $half < [lindex $band 1] && [lindex $band 0] < $y + $half} { incr signal; break }
+            }
+        }
+    }
+}
+if {$signal} {
+    set ok 0
+    append text_bands " $signal signal wires or vias on M6 lie in a band;"
+}
 verdict m6-bands $ok [format "%d bands across the die keep %d of %d M6 tracks (%.1f%%) free of signals and straps;%s" \
-    [llength $bands] $reserved $tracks [expr {$tracks ? 100.0 * $reserved / $tracks : 0}] $text]
+    [llength $bands] $reserved $tracks [expr {$tracks ? 100.0 * $reserved / $tracks : 0}] $text_bands]
 
 # scan: every flop a scan flop, four chains from scan_in to scan_out
 proc chain_next {net} {

@@ -51,26 +51,66 @@ $(eval $(call slice_stage,6_scan_stitch,$(SLICE_OUT)/5_global_place.def $(SLICE_
 $(eval $(call slice_stage,7_detail_place,$(SLICE_OUT)/6_scan_stitch.def $(SLICE_CONSTRAINTS),layout_stage))
 
 # placed timing at the slow corner
-$(SLICE_OUT)/reports/placed_summary.txt: $(call slice_stamp,8_timing)
+$(SLICE_OUT)/reports/placed_summary.txt: $(call slice_stamp,placed_timing)
 	@mkdir -p $(SLICE_OUT)/logs
-	$(SLICE_ENV) $(call layout_report,$(SLICE_FLOW)/8_timing.tcl,$(SLICE_OUT)/logs/8_timing.log)
+	$(SLICE_ENV) $(call layout_report,$(SLICE_FLOW)/placed_timing.tcl,$(SLICE_OUT)/logs/placed_timing.log)
 	@cat $@
 
-$(call slice_stamp,8_timing): $(SLICE_FLOW)/8_timing.tcl $(SLICE_COMMON) $(SLICE_OUT)/7_detail_place.def $(SLICE_CONSTRAINTS)
-$(eval $(call slice_stage,9_export,$(SLICE_OUT)/7_detail_place.def,layout_stage))
+$(call slice_stamp,placed_timing): $(SLICE_FLOW)/placed_timing.tcl $(SLICE_COMMON) $(SLICE_OUT)/7_detail_place.def $(SLICE_CONSTRAINTS)
+
+# clock tree, routing and fill, at the slow and fast corners
+SLICE_TIMED := $(SLICE_CONSTRAINTS) $(SLICE_FLOW)/corners.tcl $(SLICE_FLOW)/reports.tcl
+$(eval $(call slice_stage,8_clock_tree,$(SLICE_OUT)/7_detail_place.def $(SLICE_TIMED),layout_stage))
+$(eval $(call slice_stage,9_global_route,$(SLICE_OUT)/8_clock_tree.def $(SLICE_TIMED),layout_stage))
+$(eval $(call slice_stage,10_detail_route,$(SLICE_OUT)/9_global_route.def $(SLICE_TIMED),layout_stage))
+$(eval $(call slice_stage,11_fill,$(SLICE_OUT)/10_detail_route.def,layout_stage))
+
+# final database: the last stage, or the last ECO on it
+SLICE_LAST ?= 11_fill
+$(SLICE_OUT)/final.odb $(SLICE_OUT)/final.def &: $(SLICE_OUT)/$(SLICE_LAST).def
+	cp $(SLICE_OUT)/$(SLICE_LAST).odb $(SLICE_OUT)/final.odb
+	cp $(SLICE_OUT)/$(SLICE_LAST).def $(SLICE_OUT)/final.def
+
+# GDS: cells from the platform's GDS as instances, SRAMs as black boxes
+$(SLICE_OUT)/final.gds: $(call slice_stamp,gds)
+	klayout -zz -r $(SLICE_FLOW)/stream_gds.py -rd input=$(SLICE_OUT)/final.def -rd output=$@ \
+	    > $(SLICE_OUT)/logs/gds.log 2>&1 || { tail -20 $(SLICE_OUT)/logs/gds.log; exit 1; }
+
+$(call slice_stamp,gds): $(SLICE_FLOW)/stream_gds.py $(SLICE_OUT)/final.def
+
+# hand-off views
+SLICE_VIEWS := $(SLICE_OUT)/views
+SLICE_CORNERS := ss tt ff
+SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/$(SLICE),.lef .v .sdc) \
+    $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/$(SLICE)_$(corner).lib $(SLICE_VIEWS)/$(SLICE)_$(corner).spef)
+
+$(SLICE_VIEWS)/$(SLICE).lef $(SLICE_VIEWS)/$(SLICE).v $(SLICE_VIEWS)/$(SLICE).sdc &: $(call slice_stamp,views)
+	$(SLICE_ENV) $(call layout_stage,$(SLICE_FLOW)/views.tcl,$(SLICE_OUT)/logs/views.log)
+
+$(call slice_stamp,views): $(SLICE_FLOW)/views.tcl $(SLICE_COMMON) $(SLICE_OUT)/final.def $(SLICE_CONSTRAINTS)
+
+$(SLICE_VIEWS)/$(SLICE)_%.lib $(SLICE_VIEWS)/$(SLICE)_%.spef: $(call slice_stamp,view_corner) $(SLICE_OUT)/final.def
+	VIEW_CORNER=$* $(SLICE_ENV) $(call layout_stage,$(SLICE_FLOW)/view_corner.tcl,$(SLICE_OUT)/logs/view_$*.log)
+
+$(call slice_stamp,view_corner): $(SLICE_FLOW)/view_corner.tcl $(SLICE_COMMON) $(SLICE_OUT)/final.def $(SLICE_CONSTRAINTS)
 
 # netlist for the equivalence check, from the detailed placement
 $(eval $(call slice_stage,equivalence_netlist,$(SLICE_OUT)/7_detail_place.def,layout_stage))
 
-.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-timing slice-export \
-    slice-equiv slice-early slice-floorplan-check slice-floorplan-check-bad slice-image slice-ci
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-timing slice-cts slice-route \
+    slice-final slice-views slice-export slice-equiv slice-early slice-floorplan-check \
+    slice-floorplan-check-bad slice-floorplan-check-final slice-image slice-image-routed slice-ci
 
 slice-synth: $(SLICE_NETLIST)
 slice-floorplan: $(SLICE_OUT)/3_power_grid.def
 slice-gpl: $(SLICE_OUT)/6_scan_stitch.def
 slice-place: $(SLICE_OUT)/7_detail_place.def
 slice-timing: $(SLICE_OUT)/reports/placed_summary.txt
-slice-export: $(SLICE_OUT)/9_export.def
+slice-cts: $(SLICE_OUT)/8_clock_tree.def
+slice-route: $(SLICE_OUT)/10_detail_route.def
+slice-final: $(SLICE_OUT)/final.def $(SLICE_OUT)/final.gds
+slice-views: $(SLICE_VIEW_FILES)
+slice-export: slice-final slice-views
 
 # equivalence of the detailed placement with the RTL
 SLICE_EQUIV := $(SLICE_OUT)/equiv
@@ -99,12 +139,31 @@ slice-floorplan-check-bad: $(SLICE_OUT)/7_detail_place.def
 	if CHECK_DEF=$(SLICE_OUT)/floorplan_bad.def CHECK_SETTINGS=$(SLICE_FLOW)/settings.tcl \
 	    openroad -exit -no_init checks/floorplan_check.tcl > $(SLICE_OUT)/logs/floorplan_check_bad.log 2>&1; \
 	    then echo "floorplan check passed a floorplan with faults"; exit 1; fi
-	grep -E '^FAIL' $(SLICE_OUT)/logs/floorplan_check_bad.log
+	for item in macros keep-outs pins m6-bands; do \
+	    grep -E "^FAIL +$$item " $(SLICE_OUT)/logs/floorplan_check_bad.log || { echo "floorplan check missed the fault in $$item"; exit 1; }; \
+	done
+	grep -E "m6-bands .* signal wires or vias on M6 lie in a band" $(SLICE_OUT)/logs/floorplan_check_bad.log > /dev/null
+	grep -E "keep-outs .* rows shorter than" $(SLICE_OUT)/logs/floorplan_check_bad.log > /dev/null
+	if CHECK_DEF=$(SLICE_OUT)/7_detail_place.def CHECK_SETTINGS=$(SLICE_FLOW)/settings.tcl CHECK_STAGE=final \
+	    openroad -exit -no_init checks/floorplan_check.tcl > $(SLICE_OUT)/logs/floorplan_check_early.log 2>&1; \
+	    then echo "floorplan check passed the placed utilization as final"; exit 1; fi
+	grep -E '^FAIL +utilization' $(SLICE_OUT)/logs/floorplan_check_early.log
+
+# utilization and floorplan of the final layout
+slice-floorplan-check-final: $(SLICE_OUT)/final.def
+	CHECK_DEF=$(SLICE_OUT)/final.def CHECK_SETTINGS=$(SLICE_FLOW)/settings.tcl CHECK_STAGE=final \
+	    openroad -exit -no_init checks/floorplan_check.tcl
 
 # small picture for the README
 slice-image: $(SLICE_OUT)/7_detail_place.def
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(SLICE_FLOW)/image.tcl \
 	    > $(SLICE_OUT)/logs/image.log 2>&1 || { tail -5 $(SLICE_OUT)/logs/image.log; exit 1; }
 	convert $(SLICE_OUT)/reports/placed.png -resize 560x560 -colors 48 doc/images/$(SLICE)_placed.png
+
+slice-image-routed: $(SLICE_OUT)/final.def
+	IMAGE_DEF=$(SLICE_OUT)/final.def IMAGE_PNG=$(SLICE_OUT)/reports/routed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init $(SLICE_FLOW)/image.tcl > $(SLICE_OUT)/logs/image_routed.log 2>&1 \
+	    || { tail -5 $(SLICE_OUT)/logs/image_routed.log; exit 1; }
+	convert $(SLICE_OUT)/reports/routed.png -resize 560x560 -colors 64 doc/images/$(SLICE)_routed.png
 
 slice-ci: slice-gpl slice-equiv slice-place slice-early slice-floorplan-check

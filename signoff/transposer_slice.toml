@@ -73,3 +73,7 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[fault]]
+patch = "tests/cases/bench/no_sideband_check.patch"
+fails = "bench"

@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
     }
     set pair_x [expr {$array_x + ($bank / 2) * ($array_width / 2)}]
     set x [expr {$half == 0 ? $pair_x : $pair_x + $sram_width + $pin_channel}]
-    set y [expr {$array_y + (1 - $bank % 2) * $sram_height}]
+    set y [expr {$array_y + (1 - $bank % 2) * ($sram_height + $bank_gap)}]
     set orientation [expr {$half == 0 ? "MY" : "R0"}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM

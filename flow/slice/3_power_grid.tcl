@@ -9,14 +9,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # M5 straps run over the SRAMs and pick up their M4 supply pins. M6 straps sit
-# between the bands kept for the top, and carry the block's supply pins.
+# in pairs between the bands kept for the top, and carry the block's supply
+# pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
     -pitch $m5_strap_pitch -offset $m5_strap_offset
-add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
-    -pitch $band_period -offset $m6_strap_offset
+foreach offset $m6_strap_offsets {
+    add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+        -pitch $band_period -offset $offset
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -28,43 +28,75 @@ foreach vt {LVT RVT SLVT} {
 }
 lappend lib_files $platform/lib/NLDM/fakeram_256x64.lib
 
-# flops and clock buffers stay LVT, and DFFHQx4 has no scan twin
+# libraries by corner for the stages from the clock tree on; the SRAM has a
+# typical view only, which every corner takes
+set corners {ss ff}
+set corner_libs [dict create]
+foreach {corner suffix} {ss SS tt TT ff FF} {
+    set files {}
+    foreach vt {LVT RVT SLVT} {
+        lappend files \
+            $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${suffix}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
+    }
+    lappend files $platform/lib/NLDM/fakeram_256x64.lib
+    dict set corner_libs $corner $files
+}
+
+# flops and clock buffers stay LVT, DFFHQx4 has no scan twin, and the fast
+# views of the RVT XOR2 and XNOR2 miss an arc of their slow views
 set dont_use_cells [list *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* \
-    DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DHL* DLL*]
+    DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DHL* DLL* \
+    XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R]
 
 # floorplan
-# The core is sized for 52% in the final layout, counting cells, taps and the
-# SRAMs (8 x 702.2 = 5,618 um2). The first placement holds 2,330 um2 of cells
-# and taps, with scan flops and port buffers. About 3,000 hold buffers at the
-# SRAM inputs (260 um2), the clock tree (40 um2) and repair after it (200 um2)
-# bring that to about 2,830 um2, so 52% would need 16,250 um2, 127.5 um a side.
-# The array is 102.9 um wide and the rows beside it need 14 um and the halo to
-# get taps, which sets the side to 102.9 + 2 x 15 = 132.9 um, rounded up to
-# whole rows (0.27 um) and sites (0.054 um). That gives about 48% at the end.
+# The side is set for 52% in the final layout (cells, taps and SRAMs over the
+# core). A first core of 126.09 um, sized from a clock tree and repair trial
+# on the placement as handed over, measured at each stage:
+#   placed cells, with scan flops, port buffers and repair    2,235 um2
+#   clock tree, 274 buffers                                     +47 um2
+#   hold buffers, 5,476 (3,515 on scan links, 548 at SRAM
+#   inputs), with an 18 ps margin                              +460 um2
+#   setup repair, by resizing                                   -16 um2
+#   final cells                                               2,726 um2
+# With 5,618 um2 of SRAM and taps at 0.48% of the core, 52% needs
+# (2,726 + 5,618) / (0.52 - 0.0048) = 16,196 um2, or 127.3 um a side. The
+# core is 472 rows (0.27 um) by 2,360 sites (0.054 um), 127.44 um square, and
+# the placed design sits near 49%.
 set site asap7sc7p5t
-set core_rows 494
-set core_sites 2470
+set core_rows 472
+set core_sites 2360
 set core_margin 1.08
 set core_width [expr {$core_sites * 0.054}]
 set core_height [expr {$core_rows * 0.27}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set target_utilization 52.0
-set utilization_band 4.0
+set utilization_tolerance 1.5
+set min_row_length 14.0
 
 # SRAM array
 # Each pair is bank b of half 0 (MY, pins east) and bank b of half 1 (R0, pins
 # west) across the pin channel. Banks 0 and 1 form the west column, 2 and 3 the
-# east one, with the even bank to the north.
+# east one, with the even bank to the north. The array is flush with the east
+# edge of the core, where the backs of the east banks need no rows, and leaves
+# 24.6 um of rows on the west for the descriptor queue.
 set sram_master fakeram_256x64
 set sram_width 16.72
 set sram_height 42.0
 set pin_channel 18.0
+# The lowest read data pin lies 0.048 um above a bank's south edge, too near
+# the metal of an abutting bank, so the banks of a column stand 1.2 um apart.
+# That also puts the north banks on the grid of 2.16 um below.
+set bank_gap 1.2
 set array_width [expr {4 * $sram_width + 2 * $pin_channel}]
-set array_height [expr {2 * $sram_height}]
-# macro rows sit on a multiple of 2.16 um, where rows (0.27) and M4 tracks (0.048)
-# meet, so the SRAM pins land on track
-set array_x [expr {round(($die_width - $array_width) / 2 / 0.054) * 0.054}]
+set array_height [expr {2 * $sram_height + $bank_gap}]
+set array_x [expr {$core_margin + $core_width - $array_width}]
+# the banks sit on a multiple of 2.16 um, where rows (0.27) and M4 tracks
+# (0.048) meet, so the SRAM pins land on track
 set array_y [expr {round(($die_height - $array_height) / 2 / 2.16) * 2.16}]
 set macro_halo 1.0
 
@@ -90,16 +122,26 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # power grid
+# The M6 straps are the supply pins, so the drop inside the slice is that of
+# M5 and the rails below them. A single M6 pair in each gap between bands and
+# M5 every 5.4 um gave 1.0% at the south edge, 8 um from the nearest M6 pair
+# under the egress port buffers, and 0.66% beside the SRAMs, against 0.5%.
+# Two pairs in each gap, 1 um in from the bands, put the lowest pair under
+# the south rows, and M5 every 2.7 um halves the run of the rails.
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
-# one M6 pair (0.672 um) in the middle of each gap between bands, counted from
-# the core as the grid generator does
-set m6_strap_offset [expr {$band_offset + $band_height + ($band_period - $band_height) / 2 - 0.336 - $core_margin}]
+set m6_strap_clearance 1.0
+set m6_pair [expr {2 * $m6_strap_width + $m6_strap_spacing}]
+# offsets count from the core, as the grid generator does
+set m6_gap_start [expr {$band_offset + $band_height - $core_margin}]
+set m6_strap_offsets [list \
+    [expr {fmod($m6_gap_start + $m6_strap_clearance, $band_period)}] \
+    [expr {fmod($m6_gap_start + $band_period - $band_height - $m6_strap_clearance - $m6_pair, $band_period)}]]
 
 # scan
 set scan_chains 4
@@ -107,3 +149,32 @@ set scan_column_width 6.0
 
 # placement
 set place_density 0.62
+
+# clock tree
+# M5 is the clock layer: the platform's estimate for clock wires is 51 ohm/um
+# and M5 has 19
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_max_skew 30
+
+# timing repair
+# Hold is repaired at both corners, the SRAM inputs asking 50 ps at each. The
+# margin covers the step from global routes to extracted wires (about 7 ps
+# at the fast corner) and the top, where flat timing reads hold inside a block
+# 4 to 6 ps worse than the block alone.
+set setup_margin 10
+set hold_margin 18
+
+# routing
+set routing_adjustment 0.25
+set route_iterations 64
+
+# fill
+# every threshold has its own implant, so gaps take fillers of their neighbours'
+set fill_cells {}
+foreach vt {L R SL} { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+
+# hand-off views
+set view_sdc [setting SLICE_VIEW_SDC constraints/$design/views.sdc]
