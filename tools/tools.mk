@@ -86,3 +86,10 @@ $(SIM) sim -f $(1) --top $(2) --seed $(SIM_SEED) --timescale 1ns/1ps -nospecify 
     --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > $(3) 2>&1 \
     || { tail -20 $(3); echo "simulation of $(2) failed, log $(3)"; exit 1; }
 endef
+
+# timing scripts of the project's own checks, run in the router's timer:
+# $(call timing_check,SCRIPT,LOG); the exit status is the script's
+CHECK_THREADS ?= 3
+define timing_check
+$(PNR) -exit -no_init -threads $(CHECK_THREADS) $(1) > $(2) 2>&1
+endef
