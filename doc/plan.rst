@@ -236,20 +236,34 @@ Slice
 
 The slice is square, at 52% utilization (placed cells, taps and macros over
 the core) in the final layout. The eight SRAMs take 8 x 16.72 x 42.0 = 5,618
-um2. The plan estimates 22,000 cells at about 0.15 um2 (3,300 um2) after
-synthesis, growing to about 4,500 um2 with taps, about 3,000 hold buffers at
-the SRAM inputs, scan flops and repair. That gives (5,618 + 4,500) / 0.52 =
-19,460 um2, or about 140 um a side. The first synthesis and placement set the
-final side.
+um2. The side is derived from the measured cell area after routing, which the
+first layouts showed to grow from 2,235 um2 at placement by the clock tree
+(47 um2) and about 5,500 hold buffers (460 um2), most of them on scan links
+and at the SRAM inputs:
 
-The SRAMs form a 2 x 4 array in the middle as four facing pairs. Bank ``b``
-of half 0 (mirrored, pins east) faces bank ``b`` of half 1 (pins west) across
-a shared pin channel of 18 um, wide enough that its rows get taps after the
-halo. Banks 0 and 1 stand in the west column and banks 2 and 3 in the east,
-so the array is 2 x (16.72 + 18 + 16.72) = 103 um wide and 84 um tall.
-Ingress logic lies in a band along the north edge, egress logic along the
-south edge, and the descriptor queue at the west edge, where the descriptor,
-clock, reset and scan pins sit at mid-height.
+=============================  ===============================
+Item                           Value
+=============================  ===============================
+SRAM area                      5,618 um2
+cells in the final layout      2,726 um2
+taps                           0.48% of the core
+core area at 52%               (2,726 + 5,618) / (0.52 - 0.0048) = 16,196 um2
+core side                      127.44 um (472 rows)
+die side                       129.6 um
+utilization, final layout      51.9%
+=============================  ===============================
+
+The SRAMs form a 2 x 4 array as four facing pairs. Bank ``b`` of half 0
+(mirrored, pins east) faces bank ``b`` of half 1 (pins west) across a shared
+pin channel of 18 um, wide enough that its rows get taps after the halo. Banks
+0 and 1 stand in the west column and banks 2 and 3 in the east, 1.2 um apart
+within a column so that the lowest read-data pin of the upper bank keeps its
+spacing to the bank below. The array is 2 x (16.72 + 18 + 16.72) = 103 um wide
+and 85 um tall. It lies flush with the core's east edge, where the banks'
+backs face the edge and no rows are needed, and leaves 24.6 um of tapped rows
+on the west for the descriptor queue. Ingress logic lies in a band along the
+north edge and egress logic along the south edge. The descriptor, clock, reset
+and scan pins sit at mid-height on the west edge.
 
 The slice routes on M1 to M6. A third of its M6 tracks are kept free for the
 top as horizontal bands across the slice, with no M6 signal or strap in them,
@@ -312,8 +326,26 @@ Sizing
 The requirements estimate about 22,000 cells and eight macros per slice and
 15,000 cells at the top, 191,000 in all with eight slices. ``NUM_SLICES`` is
 chosen after the first synthesis as the value, 8 or 6, that brings the total
-nearest 191,000 cells. The counts and the choice are recorded in the runs
-table.
+nearest 191,000 cells.
+
+==========================  ==========  ==========  ==========
+Item                        Estimate    Synthesis   Registers
+==========================  ==========  ==========  ==========
+slice                       22,000      9,122       4,412
+top's own logic             15,000      7,881       2,946
+total, 8 slices             191,000     80,857
+total, 6 slices             147,000     62,613
+==========================  ==========  ==========  ==========
+
+The first synthesis (at SS, 833 ps, before scan) gives the counts above.
+Eight slices bring the total nearest 191,000 cells, so ``NUM_SLICES`` is 8.
+The design is still well below the estimate with the parameter set, because
+the slice's datapath is mostly registers and 4:1 multiplexers of 64-bit
+groups, and the top's table is plain flops. The planned size is therefore
+about 81,000 cells after synthesis, about 9,100 for each slice and 7,900 for
+the top's own logic, and the sizes of the floorplan are derived from these
+counts. Taps, hold buffers at the SRAM inputs, the clock trees and repair add
+to them in the layout.
 
 Verification and sign-off
 -------------------------

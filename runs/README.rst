@@ -42,3 +42,14 @@ did not produce the figure. Each run has a short record in this folder.
      - --
      - 2,229 cells, 5,618 SRAM
      - `slice placed timing <r02_slice_placed.rst>`_
+   * - R3
+     - 5b1daca
+     - slice
+     - whole sign-off
+     - +53.6
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 2,734 cells, 51.9%
+     - `slice routed and frozen <r03_slice_routed.rst>`_
