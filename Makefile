@@ -6,16 +6,17 @@
 
 THREADS ?= 8
 SIGNOFF ?= signoff
-LEVELS := transposer_slice ragged_transposer
+SIGNOFF_JOBS ?= 4
 
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
 include flow/slice.mk
--include flow/top.mk
+include flow/top.mk
 include checks/checks.mk
+-include checks/flat.mk
 
-.PHONY: all test signoff function-% early-% mutants-%
+.PHONY: all test signoff signoff-slice signoff-top function-% mutants-%
 
 all: slice-export
 
@@ -26,8 +27,22 @@ function-%:
 mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(THREADS) --out build/signoff/mutants-$*
 
+# continuous integration
 CI_STEPS := function-transposer_slice function-ragged_transposer \
-    mutants-transposer_slice slice-gpl slice-equiv slice-early slice-floorplan-check slice-floorplan-check-bad
+    mutants-transposer_slice mutants-ragged_transposer \
+    slice-gpl slice-equiv slice-early slice-floorplan-check slice-floorplan-check-bad \
+    top-gpl top-early top-floorplan-check top-floorplan-check-bad \
+    checks-slice checks-bad
 
 test:
 	checks/ci.sh $(CI_STEPS)
+
+# whole sign-off of each level, the slice first, then the project's own checks
+signoff-slice: slice-export
+	$(SIGNOFF) run signoff/transposer_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/full-transposer_slice
+
+signoff-top: signoff-slice all
+	$(SIGNOFF) run signoff/ragged_transposer.toml -j $(SIGNOFF_JOBS) --out build/signoff/full-ragged_transposer
+
+signoff: signoff-slice signoff-top
+	checks/ci.sh checks-slice checks-top checks-bad

@@ -35,6 +35,17 @@ Ready flop            Each ``ingress_ready`` port is driven by    one flop,     
                       netlists at the top
 SLVT share            SLVT cells over the level's own standard    28%              ``make slvt-share-slice``,   every RVT logic cell renamed to SLVT
                       cells, taps, fill and decap cells left out                   ``make slvt-share-top``      (``tests/cases/slvt_share``): 56%
+Flat timing           Setup and hold of the assembled design,     no negative      ``make flat-timing``         the slice's SPEF with every resistance and
+                      with the slice's netlist and SPEF in every  slack                                         capacitance tripled
+                      instance, in both modes at SS and FF, over                                                (``tests/cases/flat_timing``): -336.6 ps
+                      all paths and the paths across each                                                       of setup at SS and -29.2 ps of hold at FF
+                      slice's edge and inside it                                                                inside every slice
+IR drop sum           The slice's static drop plus the top's, on  3% per rail      ``make ir-sum``              a slice report with 0.62% on VSS and a top
+                      each rail                                                                                 at 2.45% (``tests/cases/ir_sum``): 3.07%
+Clock balance         Mean clock arrival at each slice's          30 ps a slice,   ``make clock-balance``       four buffers ahead of lane 5's clock pin
+                      registers against the mean at the top's     41.65 ps at                                   (``tests/cases/clock_balance``): +79.4 ps
+                      own registers, and every register on a top  port registers                                at SS
+                      port path, at SS, TT and FF
 ====================  ==========================================  ===============  ===========================  ==========================================
 
 ``make checks-slice``, ``make checks-top`` and ``make checks-bad`` run the
@@ -101,6 +112,116 @@ between, so the queue is empty. The requirement allows five cycles, but the
 specification fixes four, and the check holds four so that an added stage is
 caught while the requirement still holds.
 
+Checks across the levels
+------------------------
+
+Flat timing, the IR drop sum and the clock balance read the final layouts of
+both levels from their whole sign-off runs (``build/signoff/full-transposer_slice``
+and ``build/signoff/full-ragged_transposer``): each level's netlist
+(``layout/final.v``), its SPEF for each corner (``parasitics/SS.spef`` and so
+on) and its ``report.json``. ``make checks-levels`` runs the three checks and
+``make checks-levels-bad`` their faults, with outputs in ``build/flat``.
+Other runs can be named with ``FLAT_SLICE_RUN`` and ``FLAT_TOP_RUN``. The
+Tcl scripts use OpenROAD commands only, and the ``timing_check`` macro of
+``tools/tools.mk`` runs them in the router's timer, one session for each
+corner and mode.
+
+Until the top is routed, ``make checks-levels-estimate`` runs them on the
+placed top and marks the figures as estimates. The top's netlist is then
+written from its placed DEF, its nets have no parasitics, its clock is ideal,
+and its IR drop is the estimate on the placed grid
+(``build/ragged_transposer/reports/ir_estimate.txt``). The top's part of the
+clock balance needs the top's clock tree, so the estimate gives the slice's
+figures only.
+
+Flat timing
+~~~~~~~~~~~
+
+The slice's netlist is read once and linked into the eight instances
+``gen_slice[l].u_slice`` of the top's netlist. The slice's SPEF is read under
+each instance path (``read_spef -path``), and the top's SPEF over the whole.
+Each mode is timed with the top's own SDC and propagated clocks, at SS and at
+FF. Only one corner is loaded in a session, because with several corners
+loaded the fast corner can get the slow corner's delays.
+
+Port budgets count from the mean clock arrival at the registers, which the SDC
+measures as it is read. In the assembled design that mean includes the
+slices' registers, and the clock balance check holds it to the top's own mean.
+
+For every slice, the worst setup and hold paths of five groups are reported:
+
+==========================  ==========================================================
+Group                       Paths
+==========================  ==========================================================
+ports to slice              from the top's inputs through the slice's input pins
+slice to ports              through the slice's output pins to the top's outputs
+top registers to slice      from the top's registers through the slice's input pins,
+                            the descriptor column registers and reset stage among them
+slice to top registers      ``desc_credit`` and ``error`` into the column registers
+inside slice                between the slice's own registers
+==========================  ==========================================================
+
+Lanes 0 to 3 form the north row and lanes 4 to 7 the south row. The excerpt
+(``excerpt.txt``) gives the worst lane of each row in each group, and the hold
+inside the slices against the same figure for the slice alone, which is timed
+in a session of its own with the slice's SDC. The difference shows what the
+top's drive of the slices' clock pins costs. For each mode and corner,
+``paths.rpt`` holds the ten worst paths each way and ``crossing.rpt`` the
+worst path of every group and lane.
+
+Before timing, every driver must have parasitics. The only exceptions are tie
+cells, outputs without a load and, until the top's SPEF is read, nets that
+cross a slice edge, so a SPEF that does not match its netlist stops the check.
+In the estimate, the crossing paths and the top's own paths are timed with an
+ideal clock, and the insides of the slices afterwards with their own trees.
+
+IR drop sum
+~~~~~~~~~~~
+
+The slice's static drop from its own supply pins and the drop of the top's
+grid add on each rail. Both are read from the IR items of the levels' sign-off
+reports (``drop/VDD``, ``drop/VSS``). A report that gives only
+``ir_drop_pct`` is counted on every rail, with a note. Each level's drop is
+printed against its share, which is the ``ir_drop_pct`` of its limits file
+(0.5% for the slice and 2.5% for the top), and the check fails when the sum on
+a rail exceeds the 3% of the requirements. The slice's drop rests on its
+workload power at the typical corner, with 4 mW for each SRAM, and the top's
+estimate on the planned 2.5 W/mm2 over the slices.
+
+Clock balance
+~~~~~~~~~~~~~
+
+The arrival at a pin is taken midway between its early and late arrival, as
+for the port budgets, in the functional mode at SS, TT and FF. Shift mode has
+the same tree and a window of 500 ps, so it is not measured.
+
+The slice alone gives its insertion delay (the mean arrival at its
+registers), the range and spread of its register arrivals, the arrival at its
+SRAM clock pins, and how far its registers on port paths lie from the mean.
+These figures are reported and not judged, because sign-off holds the slice's
+own port registers.
+
+In the assembled design, the check measures the mean arrival at the top's own
+registers and, for each slice, the arrival at its clock pin and the mean
+arrival at its registers. It fails when:
+
+- the mean arrival at a slice's registers lies more than 30 ps from the mean
+  at the top's registers
+- a register of either level on a path from or to a top port lies further from
+  the mean at the top's registers than the sign-off window, 5% of the period
+  or 30 ps, whichever is larger (41.65 ps in the functional mode)
+
+The ``rst_n`` synchronizer is left out of the second rule, because the bound
+on ``rst_n`` ignores clock latency.
+
+The 30 ps limit comes from the budgets in the plan (section Timing budgets).
+The top's share of a port that crosses a slice is 130 ps, and the route over
+the slice with a buffer at each end takes about 95 ps of it at SS with derate.
+That leaves about 35 ps for the error in matching the slices' clock pins to
+their insertion delay, of which the limit takes 30 ps and keeps 5 ps in hand.
+The report also gives each slice's insertion delay in place beside the one
+measured alone, since the top's drive of the clock pin changes it.
+
 Measured figures
 ----------------
 
@@ -114,8 +235,22 @@ Descriptor latency    (measured at the top)                        4 cycles at e
                                                                    the farthest
 Ready flop            1 flop through 2 buffers and inverters       8 flops through at most 3
 SLVT share            0.0% of 14,507 cells (final layout)          8.3% of 17,550 cells (placed)
+Flat timing           hold inside the slice 35.9 ps at SS, 12.2    estimate: setup 139.1 ps at SS, hold 6.0
+                      ps at FF (alone)                             ps at FF, hold inside the slices 1.1 ps
+                                                                   below the slice alone
+IR drop sum           0.228% on VDD, 0.229% on VSS                 estimate: 1.19% on VDD, 2.39% on VSS, so
+                                                                   2.62% in all on VSS
+Clock balance         insertion 229.3 ps at SS (211.7 to 240.4     not run, the top has no clock tree yet
+                      ps), skew 28.6 ps, SRAMs 15.1 ps later,
+                      port registers within 17.5 ps
 ====================  ===========================================  ==========================================
 
 The slice figures are from its final layout and the top's from its placed
 layout with the slice's final netlist inside, both taken before the top was
 routed.
+
+The flat timing and IR drop figures of the top are estimates on the placed
+top, and the top's part of the clock balance has not run. The faults of flat
+timing were seen on the placed top. The fault of the clock balance was seen on
+a trial clock tree of the placed top, built outside the flow, on which the
+check passed with every slice within 24.7 ps.

@@ -1,0 +1,131 @@
+source [file join [file dirname [info script]] flat_load.tcl]
+
+if {$estimate} { error "clock balance needs the top's clock tree and parasitics" }
+
+set clock [lindex [all_clocks] 0]
+set clock_name [get_full_name $clock]
+set period [get_property $clock period]
+set window [expr {max(0.05 * $period, 30.0)}]
+set slice_limit $env(FLAT_BALANCE_LIMIT)
+
+# clock arrival at a pin, midway between early and late
+proc arrival {pin} {
+    global clock_name
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    if {![regexp "\\($clock_name \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc stats {values} {
+    if {![llength $values]} { error "no clock pins to measure" }
+    set sorted [lsort -real $values]
+    list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted 0] [lindex $sorted end] [llength $values]
+}
+
+# clock pins by level
+# Clock gates are no sinks of the tree, and the SRAMs are counted apart.
+set top_times {}
+set slice_times {}
+set sram_times {}
+set time_of {}
+set clock_pin_of {}
+foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} continue
+    set name [get_full_name $pin]
+    set time [arrival $pin]
+    dict set time_of $name $time
+    dict set clock_pin_of [get_full_name $cell] $name
+    set lane 0
+    if {$scope eq "flat" && ![regexp {^gen_slice\[(\d+)\]\.u_slice/} $name -> lane]} {
+        lappend top_times $time
+    } elseif {[string match fakeram* $master]} {
+        dict lappend sram_times $lane $time
+    } else {
+        dict lappend slice_times $lane $time
+    }
+}
+
+# registers on port paths
+# rst_n has a bound that ignores clock latency, so its synchronizer is left out.
+set port_registers {}
+set from_ports [all_inputs -no_clocks]
+if {$scope eq "flat"} { set from_ports [lsearch -all -inline -not -exact $from_ports [get_ports rst_n]] }
+set ends {}
+foreach path [find_timing_paths -from $from_ports -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30] {
+    lappend ends [get_property $path endpoint]
+}
+foreach path [find_timing_paths -to [all_outputs] -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30] {
+    lappend ends [get_property $path startpoint]
+}
+foreach pin $ends {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $clock_pin_of $cell]} { dict set port_registers [dict get $clock_pin_of $cell] 1 }
+}
+set port_registers [dict keys $port_registers]
+if {![llength $port_registers]} { error "no registers on port paths" }
+
+set summary [open $out/summary.txt w]
+set failures 0
+proc judge {text value limit} {
+    global summary failures
+    set verdict [expr {abs($value) <= $limit ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} { incr failures }
+    puts $summary [format "%s, limit %s ps, %s" $text [ps $limit] $verdict]
+}
+
+# the slice alone
+if {$scope eq "slice"} {
+    lassign [stats [dict get $slice_times 0]] mean low high count
+    lassign [stats [dict get $sram_times 0]] sram_mean sram_low sram_high sram_count
+    puts $summary [format "%s slice registers  insertion %s ps, %s to %s ps, skew %s ps, %d pins" \
+        $corner [ps $mean] [ps $low] [ps $high] [ps [expr {$high - $low}]] $count]
+    puts $summary [format "%s slice SRAMs      insertion %s ps, %s to %s ps, %+.1f ps from the registers, %d pins" \
+        $corner [ps $sram_mean] [ps $sram_low] [ps $sram_high] [expr {$sram_mean - $mean}] $sram_count]
+    set worst 0.0
+    foreach name $port_registers {
+        set worst [expr {max($worst, abs([dict get $time_of $name] - $mean))}]
+    }
+    puts $summary [format "%s slice port registers within %s ps of the mean, %d registers" $corner [ps $worst] [llength $port_registers]]
+}
+
+# both levels
+if {$scope eq "flat"} {
+    lassign [stats $top_times] top_mean top_low top_high top_count
+    puts $summary [format "%s top registers    mean %s ps, %s to %s ps, skew %s ps, %d pins" \
+        $corner [ps $top_mean] [ps $top_low] [ps $top_high] [ps [expr {$top_high - $top_low}]] $top_count]
+
+    if {![file exists $env(FLAT_ALONE)]} { error "missing the slice alone's summary $env(FLAT_ALONE)" }
+    set file [open $env(FLAT_ALONE)]
+    set found [regexp {slice registers\s+insertion (-?[0-9.]+) ps} [read $file] -> alone_insertion]
+    close $file
+    if {!$found} { error "no insertion delay of the slice alone in $env(FLAT_ALONE)" }
+
+    foreach lane [lsort -integer [dict keys $slices]] {
+        set row [expr {$lane < 4 ? "north" : "south"}]
+        set pin_time [arrival [get_pins [pattern [dict get $slices $lane]]/clk]]
+        lassign [stats [dict get $slice_times $lane]] mean low high count
+        judge [format "%s lane %d %s  clock pin %s ps, insertion %s ps here and %s ps alone, pin plus insertion %s ps, %+.1f ps from the top registers" \
+            $corner $lane $row [ps $pin_time] [ps [expr {$mean - $pin_time}]] [ps $alone_insertion] \
+            [ps [expr {$pin_time + $alone_insertion}]] [expr {$mean - $top_mean}]] [expr {$mean - $top_mean}] $slice_limit
+    }
+
+    set worst_name ""
+    set worst 0.0
+    foreach name $port_registers {
+        set offset [expr {[dict get $time_of $name] - $top_mean}]
+        if {$worst_name eq "" || abs($offset) > abs($worst)} {
+            set worst $offset
+            set worst_name $name
+        }
+    }
+    judge [format "%s port registers  %d on the top's port paths, worst %s at %+.1f ps from the top registers" \
+        $corner [llength $port_registers] $worst_name $worst] $worst $window
+}
+close $summary
+
+puts [exec cat $out/summary.txt]
+if {$failures} { error "clock balance $corner: $failures figures over their limits" }

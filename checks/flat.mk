@@ -1,0 +1,162 @@
+# Include after tools/tools.mk and checks/checks.mk.
+
+FLAT_OUT := build/flat
+FLAT_SLICE_RUN ?= build/signoff/full-transposer_slice
+FLAT_TOP_RUN ?= build/signoff/full-ragged_transposer
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_RUN)/layout/final.v
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_RUN)/layout/final.v
+FLAT_SLICE_SPEF_DIR ?= $(FLAT_SLICE_RUN)/parasitics
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+
+# libraries of one corner
+flat_lib_dir := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+flat_libs = $(foreach vt,LVT RVT SLVT,\
+    $(flat_lib_dir)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(flat_lib_dir)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(flat_lib_dir)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(flat_lib_dir)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(flat_lib_dir)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+    $(flat_lib_dir)/fakeram_256x64.lib
+
+.PHONY: checks-levels checks-levels-estimate checks-levels-bad flat-timing flat-timing-estimate flat-timing-bad \
+    ir-sum ir-sum-estimate ir-sum-bad clock-balance clock-balance-slice clock-balance-bad
+
+# the final layouts of both levels; the estimates run before the top is routed
+checks-levels: flat-timing ir-sum clock-balance
+checks-levels-estimate: flat-timing-estimate ir-sum-estimate clock-balance-slice
+checks-levels-bad: flat-timing-bad ir-sum-bad clock-balance-bad
+
+# flat timing across both levels
+# One session a corner and mode, since with several corners loaded the fast
+# corner can get slow delays. Each corner and mode first times the slice
+# alone, for the comparison of hold inside it.
+# $(call flat_session,SCRIPT,SCOPE,MODE,CORNER,OUT,TOP_NETLIST,TOP_SPEF,SLICE_SPEF)
+flat_session = mkdir -p $(5); FLAT_SCOPE=$(2) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_OUT=$(5) \
+    FLAT_LIBS="$(call flat_libs,$(4))" \
+    FLAT_SDC=constraints/$(if $(filter flat,$(2)),ragged_transposer,transposer_slice)/$(3).sdc \
+    FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(8) \
+    FLAT_TOP_NETLIST=$(6) FLAT_TOP_SPEF=$(7) FLAT_ALONE=$(dir $(5))$(3)_$(4)_alone/summary.txt \
+    FLAT_BALANCE_LIMIT=$(BALANCE_SLICE_LIMIT_PS) \
+    $(call timing_check,checks/$(1).tcl,$(5)/session.log)
+
+# $(call flat_timing,OUT,TOP_NETLIST,TOP_SPEF_FOLDER,SLICE_SPEF_FOLDER)
+# An empty TOP_SPEF_FOLDER gives the estimate without the top's parasitics.
+define flat_timing
+@rm -rf $(1)
+@status=0; \
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+    $(call flat_session,flat_timing,slice,$(mode),$(corner),$(1)/$(mode)_$(corner)_alone,,,$(4)/$(corner).spef) \
+        || { status=1; tail -3 $(1)/$(mode)_$(corner)_alone/session.log; }; \
+    $(call flat_session,flat_timing,flat,$(mode),$(corner),$(1)/$(mode)_$(corner),$(2),$(if $(3),$(3)/$(corner).spef),$(4)/$(corner).spef) \
+        || { status=1; tail -3 $(1)/$(mode)_$(corner)/session.log; }; \
+    cat $(1)/$(mode)_$(corner)/excerpt.txt >> $(1)/excerpt.txt 2>/dev/null || status=1;)) \
+cat $(1)/excerpt.txt; \
+if [ $$status -ne 0 ]; then echo "flat timing: FAIL, reports in $(1)"; exit 1; fi; \
+echo "flat timing: PASS, reports in $(1)"
+endef
+
+flat-timing:
+	$(call flat_timing,$(FLAT_OUT)/timing,$(FLAT_TOP_NETLIST),$(FLAT_TOP_RUN)/parasitics,$(FLAT_SLICE_SPEF_DIR))
+
+# the placed top, without its parasitics and tree
+# The netlist is written afresh from the placed DEF on every run. The DEF is
+# no prerequisite, so that a check never starts the layout flow.
+FLAT_PLACED_DEF ?= build/ragged_transposer/8_detail_place.def
+FLAT_SLICE_LEF ?= build/transposer_slice/views/transposer_slice.lef
+flat_placed_netlist := $(FLAT_OUT)/placed/ragged_transposer.v
+define flat_placed_export
+@mkdir -p $(dir $(flat_placed_netlist))
+CHECK_DEF=$(FLAT_PLACED_DEF) CHECK_BLOCK_LEFS=$(FLAT_SLICE_LEF) CHECK_NETLIST=$(flat_placed_netlist) \
+    openroad -exit -no_init -threads 1 checks/export_netlist.tcl > $(basename $(flat_placed_netlist)).log 2>&1 \
+    || { tail -5 $(basename $(flat_placed_netlist)).log; exit 1; }
+endef
+
+FLAT_ESTIMATE_OUT ?= $(FLAT_OUT)/timing_estimate
+flat-timing-estimate:
+	$(flat_placed_export)
+	$(call flat_timing,$(FLAT_ESTIMATE_OUT),$(flat_placed_netlist),,$(FLAT_SLICE_SPEF_DIR))
+
+# the slice's parasitics three times too large, on the placed top
+flat_make = $(MAKE) --no-print-directory -f tools/tools.mk -f checks/checks.mk -f checks/flat.mk
+FLAT_BAD := $(FLAT_OUT)/bad
+flat-timing-bad:
+	@mkdir -p $(FLAT_BAD)/spef
+	for corner in $(FLAT_CORNERS); do \
+	    python3 tests/cases/flat_timing/scale_spef.py $(FLAT_SLICE_SPEF_DIR)/$$corner.spef \
+	        $(FLAT_BAD)/spef/$$corner.spef 3 || exit 1; \
+	done
+	if $(flat_make) flat-timing-estimate FLAT_SLICE_SPEF_DIR=$(FLAT_BAD)/spef \
+	    FLAT_ESTIMATE_OUT=$(FLAT_BAD)/timing > $(FLAT_BAD)/flat_timing.log 2>&1; \
+	    then echo "flat timing check passed slices with scaled parasitics"; exit 1; fi
+	grep -h 'FAIL' $(FLAT_BAD)/timing/excerpt.txt | cut -c1-160
+
+# static IR drop of both levels added, per rail
+# Each level's share is the IR limit of its own sign-off, and the sum of both
+# is held to the 3% of the requirements.
+IR_LIMIT_PERCENT := 3
+IR_TOP_ESTIMATE ?= build/ragged_transposer/reports/ir_estimate.txt
+ir_sum = python3 -B checks/ir_sum.py --slice-limits signoff/transposer_slice.limits.toml \
+    --top-limits signoff/ragged_transposer.limits.toml --limit $(IR_LIMIT_PERCENT) --slice-report $(1)
+
+ir-sum:
+	$(call ir_sum,$(FLAT_SLICE_RUN)/report.json) --top-report $(FLAT_TOP_RUN)/report.json
+
+# the top's drop estimated on its placed grid
+ir-sum-estimate:
+	$(call ir_sum,$(FLAT_SLICE_RUN)/report.json) --top-estimate $(IR_TOP_ESTIMATE)
+
+ir-sum-bad:
+	@mkdir -p $(FLAT_BAD)
+	if $(call ir_sum,tests/cases/ir_sum/slice_report.json) --top-estimate tests/cases/ir_sum/top_ir_estimate.txt \
+	    > $(FLAT_BAD)/ir_sum.log 2>&1; then echo "IR sum check passed a drop over the limit"; exit 1; fi
+	grep -E '^IR sum.*FAIL' $(FLAT_BAD)/ir_sum.log
+
+# clock arrival at both levels, in the functional mode at every corner
+# The slice alone gives its insertion delay, and the assembled design the
+# arrival at each slice's clock pin and at every register.
+BALANCE_CORNERS := SS TT FF
+BALANCE_SLICE_LIMIT_PS := 30
+BALANCE_OUT ?= $(FLAT_OUT)/clock_balance
+BALANCE_TOP_NETLIST ?= $(FLAT_TOP_NETLIST)
+BALANCE_TOP_SPEF_DIR ?= $(FLAT_TOP_RUN)/parasitics
+
+# $(call clock_balance,OUT,SCOPES)
+define clock_balance
+@rm -rf $(1)
+@status=0; \
+$(foreach corner,$(BALANCE_CORNERS),\
+    $(call flat_session,clock_balance,slice,func,$(corner),$(1)/func_$(corner)_alone,,,$(FLAT_SLICE_SPEF_DIR)/$(corner).spef) \
+        || { status=1; tail -3 $(1)/func_$(corner)_alone/session.log; }; \
+    cat $(1)/func_$(corner)_alone/summary.txt >> $(1)/summary.txt 2>/dev/null || status=1; \
+    $(if $(filter flat,$(2)),\
+    $(call flat_session,clock_balance,flat,func,$(corner),$(1)/func_$(corner),$(BALANCE_TOP_NETLIST),$(BALANCE_TOP_SPEF_DIR)/$(corner).spef,$(FLAT_SLICE_SPEF_DIR)/$(corner).spef) \
+        || { status=1; tail -3 $(1)/func_$(corner)/session.log; }; \
+    cat $(1)/func_$(corner)/summary.txt >> $(1)/summary.txt 2>/dev/null || status=1;)) \
+cat $(1)/summary.txt; \
+if [ $$status -ne 0 ]; then echo "clock balance: FAIL, reports in $(1)"; exit 1; fi; \
+echo "clock balance: PASS, reports in $(1)"
+endef
+
+clock-balance:
+	$(call clock_balance,$(BALANCE_OUT),slice flat)
+
+# the slice's own figures, before the top has a tree
+clock-balance-slice:
+	$(call clock_balance,$(FLAT_OUT)/clock_balance_slice,slice)
+
+# one slice clocked late behind four buffers, in the top's netlist and SPEF
+BALANCE_BAD_LANE := 5
+balance_bad := $(FLAT_BAD)/balance
+clock-balance-bad:
+	@rm -rf $(balance_bad)
+	@mkdir -p $(balance_bad)/spef
+	for corner in $(BALANCE_CORNERS); do \
+	    python3 tests/cases/clock_balance/delay_slice_clock.py --netlist $(BALANCE_TOP_NETLIST) \
+	        --spef $(BALANCE_TOP_SPEF_DIR)/$$corner.spef --lane $(BALANCE_BAD_LANE) --buffers 4 \
+	        --out-netlist $(balance_bad)/top.v --out-spef $(balance_bad)/spef/$$corner.spef || exit 1; \
+	done
+	if $(flat_make) clock-balance BALANCE_OUT=$(balance_bad)/run BALANCE_TOP_NETLIST=$(balance_bad)/top.v \
+	    BALANCE_TOP_SPEF_DIR=$(balance_bad)/spef > $(balance_bad)/clock_balance.log 2>&1; \
+	    then echo "clock balance check passed a slice clocked late"; exit 1; fi
+	grep -E 'lane $(BALANCE_BAD_LANE) .*FAIL' $(balance_bad)/run/summary.txt
