@@ -31,7 +31,7 @@ mutants-%:
 CI_STEPS := function-transposer_slice function-ragged_transposer \
     mutants-transposer_slice mutants-ragged_transposer \
     slice-gpl slice-equiv slice-early slice-floorplan-check slice-floorplan-check-bad \
-    top-gpl top-early top-floorplan-check top-floorplan-check-bad \
+    slice-views top-gpl top-early top-floorplan-check top-floorplan-check-bad \
     checks-slice checks-bad
 
 test:
