@@ -18,11 +18,12 @@ include checks/checks.mk
 
 .PHONY: all test signoff signoff-slice signoff-top function-% mutants-%
 
-all: slice-export
+all: slice-export top-final
 
-# function checks of one level: specification lock, design file, testbench
+# function checks of one level: specification lock, design file, testbench,
+# and coverage from RTL freeze on
 function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/function-$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage --out build/signoff/function-$*
 
 mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(THREADS) --out build/signoff/mutants-$*

@@ -53,3 +53,14 @@ did not produce the figure. Each run has a short record in this folder.
      - 0
      - 2,734 cells, 51.9%
      - `slice routed and frozen <r03_slice_routed.rst>`_
+   * - R4
+     - this row's commit
+     - both
+     - RTL freeze
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `RTL freeze <r04_rtl_freeze.rst>`_
