@@ -54,7 +54,7 @@ did not produce the figure. Each run has a short record in this folder.
      - 2,734 cells, 51.9%
      - `slice routed and frozen <r03_slice_routed.rst>`_
    * - R4
-     - this row's commit
+     - ff4c956
      - both
      - RTL freeze
      - --
