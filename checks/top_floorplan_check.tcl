@@ -192,13 +192,20 @@ foreach net [$block getNets] {
             if {!$supply && [[$box getTechLayer] getRoutingLevel] > $top_level} { incr high_wires }
         }
     }
-    set wire [$net getWire]
-    if {!$supply && $wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_wires }
-        }
+}
+# routed signal wires, read from the NETS section of the DEF itself
+set file [open $env(TOP_CHECK_DEF)]
+set in_nets 0
+while {[gets $file line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1 }
+    if {!$in_nets} continue
+    if {[regexp {^END NETS} $line]} break
+    foreach {- layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $line] {
+        set level [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]
+        if {$level > $top_level} { incr high_wires }
     }
 }
+close $file
 set supply_levels {}
 foreach name {VDD VSS} {
     set net [$block findNet $name]

@@ -13,14 +13,19 @@ TOP_SDC := constraints/$(TOP)/func.sdc
 TOP_CONSTRAINTS := $(sort $(wildcard constraints/$(TOP)/*.sdc))
 TOP_NETLIST := $(TOP_OUT)/synth/$(TOP).v
 
-# the slice as the top sees it: its abstract and its slow-corner timing view
+# the slice as the top sees it: its abstract and its slow-corner timing view,
+# and from the clock tree on its typical and fast views too
 TOP_SLICE_LEF ?= $(SLICE_OUT)/views/$(SLICE).lef
 TOP_SLICE_LIB ?= $(SLICE_OUT)/views/$(SLICE)_ss.lib
+TOP_SLICE_LIB_TT ?= $(SLICE_OUT)/views/$(SLICE)_tt.lib
+TOP_SLICE_LIB_FF ?= $(SLICE_OUT)/views/$(SLICE)_ff.lib
 TOP_SLICE_VIEWS := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
+TOP_SLICE_CORNERS := $(TOP_SLICE_VIEWS) $(TOP_SLICE_LIB_TT) $(TOP_SLICE_LIB_FF)
 
 TOP_ENV := TOP_OUT=$(TOP_OUT) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_THREADS=$(THREADS) \
-    TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB)
-TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/checks.tcl tools/tools.mk tools/layout_stage.tcl
+    TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) \
+    TOP_SLICE_LIB_TT=$(TOP_SLICE_LIB_TT) TOP_SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) LAYOUT_SETTINGS=tools/top_layout.tcl
+TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/checks.tcl tools/tools.mk tools/layout_stage.tcl tools/top_layout.tcl
 
 top_stamp = $(TOP_OUT)/stamps/$(1).sha256
 
@@ -64,7 +69,39 @@ $(eval $(call top_stage,4_port_buffers,$(TOP_OUT)/3_power_grid.def $(TOP_CONSTRA
 $(eval $(call top_stage,5_scan_swap,$(TOP_OUT)/4_port_buffers.def))
 $(eval $(call top_stage,6_global_place,$(TOP_OUT)/5_scan_swap.def $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS)))
 $(eval $(call top_stage,7_scan_stitch,$(TOP_OUT)/6_global_place.def $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS)))
-$(eval $(call top_stage,8_detail_place,$(TOP_OUT)/7_scan_stitch.def $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS)))
+$(eval $(call top_stage,8_detail_place,$(TOP_OUT)/7_scan_stitch.def $(TOP_FLOW)/nets.tcl $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS)))
+
+# clock tree, routing and fill, at the slow and fast corners; the slice's
+# abstract and views are frozen before detailed routing starts
+TOP_TIMED := $(TOP_CONSTRAINTS) $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/reports.tcl $(TOP_FLOW)/nets.tcl $(TOP_SLICE_CORNERS)
+$(eval $(call top_stage,10_clock_tree,$(TOP_OUT)/8_detail_place.def $(TOP_TIMED)))
+$(eval $(call top_stage,11_global_route,$(TOP_OUT)/10_clock_tree.def $(TOP_TIMED)))
+$(eval $(call top_stage,12_detail_route,$(TOP_OUT)/11_global_route.def $(TOP_TIMED)))
+$(eval $(call top_stage,13_fill,$(TOP_OUT)/12_detail_route.def))
+
+# final database: the last stage, or the last ECO on it
+TOP_LAST ?= 13_fill
+$(TOP_OUT)/final.odb $(TOP_OUT)/final.def &: $(TOP_OUT)/$(TOP_LAST).def
+	cp $(TOP_OUT)/$(TOP_LAST).odb $(TOP_OUT)/final.odb
+	cp $(TOP_OUT)/$(TOP_LAST).def $(TOP_OUT)/final.def
+
+# GDS: the kit's cells as instances, and the slice from its own GDS
+$(TOP_OUT)/final.gds: $(call top_stamp,gds)
+	@mkdir -p $(TOP_OUT)/logs
+	klayout -zz -r $(TOP_FLOW)/stream_gds.py -rd input=$(TOP_OUT)/final.def -rd output=$@ \
+	    -rd slice_lef=$(TOP_SLICE_LEF) -rd slice_gds=$(SLICE_OUT)/final.gds \
+	    > $(TOP_OUT)/logs/gds.log 2>&1 || { tail -20 $(TOP_OUT)/logs/gds.log; exit 1; }
+
+$(call top_stamp,gds): $(TOP_FLOW)/stream_gds.py $(TOP_OUT)/final.def $(TOP_SLICE_LEF) $(SLICE_OUT)/final.gds
+
+# timing of the routed top on extracted wires, at every corner, in each mode
+$(TOP_OUT)/reports/routed_%.txt: $(call top_stamp,routed_%)
+	@mkdir -p $(TOP_OUT)/logs
+	$(TOP_ENV) TOP_SDC=constraints/$(TOP)/$*.sdc TOP_MODE=$* \
+	    $(call layout_report,$(TOP_FLOW)/routed_timing.tcl,$(TOP_OUT)/logs/routed_$*.log)
+
+$(call top_stamp,routed_func) $(call top_stamp,routed_shift): \
+    $(TOP_FLOW)/routed_timing.tcl $(TOP_COMMON) $(TOP_OUT)/final.def $(TOP_TIMED)
 
 # placed timing at the slow corner, in each mode
 $(TOP_OUT)/reports/placed_%.txt: $(call top_stamp,9_timing_%)
@@ -93,6 +130,7 @@ $(call top_stamp,ir_estimate): $(TOP_FLOW)/ir_estimate.tcl $(TOP_COMMON) $(TOP_O
     $(TOP_OUT)/reports/power_sources.toml $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-timing top-power-sources top-ir \
+    top-cts top-route top-final top-routed-timing top-image-routed \
     top-early top-floorplan-check top-floorplan-check-bad top-image top-ci
 
 top-synth: $(TOP_NETLIST)
@@ -102,6 +140,10 @@ top-place: $(TOP_OUT)/8_detail_place.def
 top-timing: $(TOP_OUT)/reports/placed_func.txt $(TOP_OUT)/reports/placed_shift.txt
 top-power-sources: $(TOP_OUT)/reports/power_sources.toml
 top-ir: $(TOP_OUT)/reports/ir_estimate.txt
+top-cts: $(TOP_OUT)/10_clock_tree.def
+top-route: $(TOP_OUT)/12_detail_route.def
+top-final: $(TOP_OUT)/final.def $(TOP_OUT)/final.gds
+top-routed-timing: $(TOP_OUT)/reports/routed_func.txt $(TOP_OUT)/reports/routed_shift.txt
 
 # constraints and taps of the placed top
 top-early: $(TOP_OUT)/8_detail_place.def
@@ -123,6 +165,7 @@ top-floorplan-check-bad: $(TOP_OUT)/8_detail_place.def
 	    openroad -exit -no_init checks/top_floorplan_check.tcl > $(TOP_OUT)/logs/floorplan_check_bad.log 2>&1; \
 	    then echo "top floorplan check passed a top with faults"; exit 1; fi
 	grep -E '^FAIL' $(TOP_OUT)/logs/floorplan_check_bad.log
+	grep -E '^FAIL routing layers: .* [1-9][0-9]* signal shapes above it' $(TOP_OUT)/logs/floorplan_check_bad.log > /dev/null
 
 # small picture for the README
 top-image: $(TOP_OUT)/8_detail_place.def
@@ -131,5 +174,12 @@ top-image: $(TOP_OUT)/8_detail_place.def
 	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init $(TOP_FLOW)/picture.tcl \
 	    > $(TOP_OUT)/logs/picture.log 2>&1 || { tail -5 $(TOP_OUT)/logs/picture.log; exit 1; }
 	convert $(TOP_OUT)/reports/placed.png -resize 900x -colors 48 doc/images/$(TOP)_placed.png
+
+top-image-routed: $(TOP_OUT)/final.def
+	@mkdir -p $(TOP_OUT)/logs
+	$(TOP_ENV) TOP_PICTURE_DEF=$< TOP_PICTURE=$(abspath $(TOP_OUT)/reports/routed.png) TOP_PICTURE_ROUTED=1 \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init $(TOP_FLOW)/picture.tcl \
+	    > $(TOP_OUT)/logs/picture_routed.log 2>&1 || { tail -5 $(TOP_OUT)/logs/picture_routed.log; exit 1; }
+	convert $(TOP_OUT)/reports/routed.png -resize 800x -colors 48 doc/images/$(TOP)_routed.png
 
 top-ci: top-gpl top-early top-floorplan-check top-floorplan-check-bad

@@ -36,8 +36,26 @@ if {![llength $lanes] || [llength $lanes] % 2 || [lindex $lanes end] != 2 * $col
 set master [[ord::get_db] findMaster $slice_master]
 set side_x [expr {[$master getWidth] / double($dbu)}]
 set side_y [expr {[$master getHeight] / double($dbu)}]
+
+# the slice's pin slots along its north and south edges, which the M7 straps
+# fall between
+set slots {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    if {[$box yMax] == [$master getHeight] || [$box yMin] == 0} {
+        lappend slots [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+}
+set slots [lsort -integer -unique $slots]
+foreach left [lrange $slots 0 end-1] right [lrange $slots 1 end] {
+    if {abs(($right - $left) - $slice_pin_pitch * $dbu) > 1} {
+        error "the slice's pin slots stand [expr {($right - $left) / double($dbu)}] um apart, not $slice_pin_pitch"
+    }
+}
+set first_slot [expr {[lindex $slots 0] / double($dbu)}]
 set strap_period [expr {$m7_strap_slots * $slice_pin_pitch}]
-set column_pitch [snap_down [expr {$side_x + $channel_limit}] $strap_period]
+set column_pitch [snap_down [expr {$side_x + $channel_limit}] [expr {$column_slots * $slice_pin_pitch}]]
 set row_pitch [snap_down [expr {$side_y + $channel_limit}] $slice_grid_y]
 set first_x [snap_up [expr {$core_margin + $column_width + $slice_halo_x}] $slice_grid_x]
 set south_y [snap_up [expr {$core_margin + $strip_height}] $slice_grid_y]
@@ -153,16 +171,39 @@ foreach bterm [$block getBTerms] {
 }
 
 # mask pins take M5 and M7 in turn at the west end of the south edge, on every
-# second track of each
+# second track of each, and on M7 clear of the straps, which stand every half
+# strap period from the middle between the first two pin slots
+set strap_first [expr {$first_x + $first_slot + $slice_pin_pitch / 2}]
+set strap_keep [expr {$m7_strap_width / 2 + [dict get $layer_width M7] / 2 + $m7_strap_clearance}]
+proc clear_of_straps {x} {
+    upvar #0 strap_first first strap_period period strap_keep keep
+    set half [expr {$period / 2}]
+    set offset [expr {fmod($x - $first, $half)}]
+    if {$offset < 0} { set offset [expr {$offset + $half}] }
+    expr {min($offset, $half - $offset) >= $keep}
+}
+
 set next [dict create]
 foreach layer $mask_layers { dict set next $layer $mask_start }
 set index 0
 foreach name [lsort -dictionary $mask_names] {
     set layer [lindex $mask_layers [expr {$index % [llength $mask_layers]}]]
+    set step [expr {[[[ord::get_db_tech] findLayer $layer] getPitch] / double($dbu)}]
     set x [on_track $layer [dict get $next $layer] x]
+    while {$layer eq $crossing_layer && ![clear_of_straps $x]} { set x [expr {$x + $step}] }
     put_pin $name $layer south $x
-    dict set next $layer [expr {$x + 2 * [[[ord::get_db_tech] findLayer $layer] getPitch] / double($dbu)}]
+    dict set next $layer [expr {$x + 2 * $step}]
     incr index
+}
+
+# every M7 pin must stand clear of the straps
+foreach bterm [$block getBTerms] {
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} continue
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    if {[[$box getTechLayer] getName] ne $crossing_layer} continue
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    if {![clear_of_straps $x]} { error "[$bterm getName] at x = $x um stands on an M7 strap" }
 }
 if {[tcl::mathfunc::max {*}[dict values $next]] > $first_x + $side_x / 2} {
     error "mask pins run past the middle of the first column"

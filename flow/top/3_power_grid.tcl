@@ -15,8 +15,8 @@ set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
 
 # pdngen counts a strap's offset to its centre line
-proc upper_offset {axis origin} {
-    upvar #0 bump_offset bumps upper_strap_pitch pitch
+proc upper_offset {axis origin pitch} {
+    upvar #0 bump_offset bumps
     set center [lindex [dict get $bumps VDD] [expr {$axis eq "x" ? 0 : 1}]]
     expr {$center - $origin - floor(($center - $origin) / $pitch) * $pitch}
 }
@@ -36,8 +36,13 @@ set first_slice_x [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
 set first_slot [expr {($first_slice_x + [tcl::mathfunc::min {*}$north_pins]) / double($dbu)}]
 set m7_strap_pitch [expr {$m7_strap_slots * $slice_pin_pitch}]
 set m7_strap_spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}]
-set m7_strap_offset [expr {$first_slot + $slice_pin_pitch / 2 - $core_x}]
+set m7_strap_offset [expr {$first_slot + ($m7_strap_phase + 0.5) * $slice_pin_pitch - $core_x}]
 set m7_strap_offset [expr {$m7_strap_offset - floor($m7_strap_offset / $m7_strap_pitch) * $m7_strap_pitch}]
+
+# over the slices the M7 straps stand closer, counted from the slice's origin
+set slice_strap_pitch [expr {$m7_slice_strap_slots * $slice_pin_pitch}]
+set slice_strap_offset [expr {[tcl::mathfunc::min {*}$north_pins] / double($dbu) + $slice_pin_pitch / 2}]
+set slice_strap_offset [expr {$slice_strap_offset - floor($slice_strap_offset / $slice_strap_pitch) * $slice_strap_pitch}]
 
 # core grid
 # M1 and M2 rails in the top's own rows, M7 straps between the slices' pin
@@ -47,14 +52,10 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
     -pitch $m7_strap_pitch -offset $m7_strap_offset
-# M8 is limited to 2 um, so it takes its straps in pairs, 2.5 um apart
-for {set strap 0} {$strap < $m8_straps} {incr strap} {
-    set shift [expr {($strap - ($m8_straps - 1) / 2.0) * $upper_strap_pitch / 4}]
-    add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$upper_strap_pitch / 2 - $m8_strap_width}] \
-        -pitch $upper_strap_pitch -offset [expr {[upper_offset y $core_y] + $shift}] -extend_to_boundary
-}
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] \
+    -pitch $m8_strap_pitch -offset [upper_offset y $core_y $m8_strap_pitch] -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing [expr {$upper_strap_pitch / 2 - $m9_strap_width}] \
-    -pitch $upper_strap_pitch -offset [upper_offset x $core_x] -extend_to_boundary
+    -pitch $upper_strap_pitch -offset [upper_offset x $core_x $upper_strap_pitch] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 # one cut a layer in the rail stacks, since two V6 cuts on the narrow strap
 # stand closer than the layout rules allow
@@ -64,11 +65,32 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # slice grid
-# only vias, from the slices' M6 pins to the M7 straps above them
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master
+# M7 straps over each slice, joined to its M6 pins below and the M8 mesh above
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master -starts_with POWER
+add_pdn_stripe -grid slices -layer M7 -width $m7_strap_width \
+    -spacing [expr {$slice_strap_pitch / 2 - $m7_strap_width}] -pitch $slice_strap_pitch -offset $slice_strap_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
+
+# every M7 strap must stand between two pin slots, where no bus to a slice runs
+set misplaced 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+            set center [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu - $first_slot}]
+            set offset [expr {fmod($center, $slice_pin_pitch)}]
+            if {$offset < 0} { set offset [expr {$offset + $slice_pin_pitch}] }
+            if {abs($offset - $slice_pin_pitch / 2) > 0.002} {
+                if {$misplaced < 20} { puts "misplaced $net M7 strap [$box xMin] [$box yMin] [$box xMax] [$box yMax]" }
+                incr misplaced
+            }
+        }
+    }
+}
+if {$misplaced} { error "$misplaced M7 straps stand off the middle between two pin slots" }
 check_supplies 0
 
 write_db $out/3_power_grid.odb

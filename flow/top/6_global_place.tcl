@@ -103,7 +103,10 @@ foreach inst [$block getInsts] {
 }
 puts "[dict size $column] cells at the crossings, $fenced in the west column"
 
-global_placement -timing_driven -density $place_density
+# The placer buffers nothing here: its buffers would join no fence and be
+# placed as west column logic, which took the crossings to the slices of the
+# far columns on a detour through the west column.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 check_slices
 check_supplies 0

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] nets.tcl]
 
 read_db $out/7_scan_stitch.odb
 foreach file $lib_files { read_liberty $file }
@@ -13,6 +14,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set block [ord::get_db_block]
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+hold_long_nets_high
 
 # electrical repair
 # The repair leaves a net under case analysis with all its loads, so the scan

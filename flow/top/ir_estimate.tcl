@@ -1,24 +1,22 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $out/8_detail_place.odb
+set database [expr {[info exists env(TOP_IR_DB)] ? $env(TOP_IR_DB) : "$out/8_detail_place.odb"}]
+read_db $database
 foreach file $lib_files { read_liberty $file }
 read_sdc $sdc
-source $platform/setRC.tcl
 
-# The platform gives M8 and M9 no resistance. They take the extraction rules'
-# values, which the drop analysis needs.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# The kit's sheet resistances (ohm per square) and cut resistances (ohm),
+# since the technology LEF holds none and the platform's values are per um of
+# a routing wire.
+set tech [ord::get_db_tech]
+dict for {layer ohms} $kit_ohms { [$tech findLayer $layer] setResistance $ohms }
 
-# every slice draws the planned density over its area; the top's cells take
-# their own power at the default activity
+# every slice draws its own sign-off power; the top's cells take their own
+# power at the default activity
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $slice_master} continue
-    set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu) / $dbu}]
-    set_pdnsim_inst_power -inst [get_full_name [get_cells [$inst getName]]] \
-        -power [expr {$slice_power_density * $area * 1e-6}]
+    set_pdnsim_inst_power -inst [get_full_name [get_cells [$inst getName]]] -power [expr {$slice_power_mw * 1e-3}]
 }
 
 # the bumps' feed points, as written for sign-off
@@ -31,7 +29,7 @@ while {[gets $file line] >= 0} {
 close $file
 
 set report [open $reports/ir_estimate.txt w]
-puts $report "static drop at $supply_voltage V, slices at $slice_power_density W/mm2, bumps fed on their M9 straps"
+puts $report "static drop at $supply_voltage V, [file tail $database], slices at $slice_power_mw mW each, bumps fed on their M9 straps"
 foreach {net volts} [list VDD $supply_voltage VSS 0.0] {
     if {![llength [dict get $points $net]]} { error "no feed points for $net in $reports/power_sources.toml" }
     set sources [open $reports/ir_sources_$net.csv w]

@@ -39,4 +39,14 @@ set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin [[ord::get_db_tech] findLayer M8] {*}$area
 
+# a signal net gets a wire on M8
+set net [[$block findBTerm reg_write] getNet]
+set wire [odb::dbWire_create $net]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [[ord::get_db_tech] findLayer M8] ROUTED
+$encoder addPoint 2000 20000
+$encoder addPoint 12000 20000
+$encoder end
+
 write_def $env(BAD_DEF)
