@@ -86,8 +86,9 @@ SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/$(SLICE),.lef .v .sdc) \
 
 $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_VIEWS)/$(SLICE).v $(SLICE_VIEWS)/$(SLICE).sdc &: $(call slice_stamp,views)
 	$(SLICE_ENV) $(call layout_stage,$(SLICE_FLOW)/views.tcl,$(SLICE_OUT)/logs/views.log)
+	python3 $(SLICE_FLOW)/pin_stubs.py $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_VIEWS)/$(SLICE).lef
 
-$(call slice_stamp,views): $(SLICE_FLOW)/views.tcl $(SLICE_COMMON) $(SLICE_OUT)/final.def $(SLICE_CONSTRAINTS)
+$(call slice_stamp,views): $(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/pin_stubs.py $(SLICE_COMMON) $(SLICE_OUT)/final.def $(SLICE_CONSTRAINTS)
 
 $(SLICE_VIEWS)/$(SLICE)_%.lib $(SLICE_VIEWS)/$(SLICE)_%.spef: $(call slice_stamp,view_corner) $(SLICE_OUT)/final.def
 	VIEW_CORNER=$* $(SLICE_ENV) $(call layout_stage,$(SLICE_FLOW)/view_corner.tcl,$(SLICE_OUT)/logs/view_$*.log)
