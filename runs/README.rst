@@ -64,3 +64,25 @@ did not produce the figure. Each run has a short record in this folder.
      - --
      - --
      - `RTL freeze <r04_rtl_freeze.rst>`_
+   * - R5
+     - aa4f892
+     - top
+     - whole sign-off
+     - +28.9
+     - 0
+     - +7.6
+     - 0
+     - 8
+     - 2,696 cells, 558.63 x 287.28 um
+     - `top routed <r05_top_routed.rst>`_
+   * - R6
+     - 79867d5
+     - slice abstract
+     - views
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `slice abstract corrected <r06_slice_abstract.rst>`_
