@@ -276,17 +276,25 @@ The die is rectangular, with the slices in two rows of four at R0 (lanes 0 to
 3 in the north row, 4 to 7 in the south row, west to east), separated by plain
 channels of at most 12 um.
 
-========================  ======================================  =========
-Item                      Derivation                              Size
-========================  ======================================  =========
-slice row width           4 x 140 + 3 x 12                        596 um
-west logic column         top's own logic at about 50%            24 um
-die width                 596 + 24                                620 um
-rows of slices            2 x 140                                 280 um
-middle channel            column registers, clock buffers         12 um
-port buffer strips        north and south, 10 um each             20 um
-die height                280 + 12 + 20                           312 um
-========================  ======================================  =========
+The slice origins sit on the M5 track grid in x and on a grid of 2.16 um in
+y, where rows and M4 tracks meet, so the slices' pins land on the top's
+tracks. The column pitch is a whole number of M7 strap periods (4.32 um, ten
+pin slots of 0.432 um), so the straps fall between the same pin slots over
+every column. Columns and rows of slices stand as close as those grids allow
+to the slice side S = 129.6 um plus 12 um:
+
+========================  ==============================================  ==========
+Item                      Derivation                                      Size
+========================  ==============================================  ==========
+column pitch              floor((129.6 + 12) / 4.32) x 4.32               138.24 um
+vertical channel          138.24 - 129.6                                  8.64 um
+row pitch                 floor((129.6 + 12) / 2.16) x 2.16               140.4 um
+middle channel            140.4 - 129.6                                   10.8 um
+west logic column         11 um of rows for about 3,000 flops, and halo   13.2 um
+die width                 13.2 + 3 x 138.24 + 129.6, whole sites, + 1.08  558.63 um
+port buffer strips        7.56 um (28 rows) north, 8.64 um south
+die height                8.64 + 140.4 + 129.6 + 7.56 + 1.08             287.28 um
+========================  ==============================================  ==========
 
 The vertical channels are routing only, with hard placement blockages, because
 rows that short get no taps. The middle channel's rows run the whole die width
@@ -311,8 +319,13 @@ fed from the chip's bumps: VDD and VSS each on a 50 um grid, offset by 25 um,
 
 The static drop limit of 3% per rail is shared as 0.5% inside a slice and
 2.5% at the top, since the drops of the two levels add. Each SRAM is counted
-as active at 4 mW, 32 mW per slice and 256 mW for the die. The slices draw
-about 2.5 W/mm2, and the M8 and M9 straps are sized for that.
+as active at 4 mW, 32 mW per slice and 256 mW for the die. The plan took the
+slices to draw about 2.5 W/mm2. At sign-off a slice draws 71 mW, 4.2 W/mm2
+over its area, so the top's grid was made denser than first planned: M8 and
+M9 straps of 1.5 um every 5 um for each rail, and M7 straps in every fourth
+gap between the slices' pin slots over the slices and every tenth elsewhere.
+The slice's own grid has M5 straps every 2.7 um and two M6 pairs in each gap
+between the reserved bands.
 
 Threshold voltages
 ------------------
