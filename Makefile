@@ -45,5 +45,10 @@ signoff-slice: slice-export
 signoff-top: signoff-slice all
 	$(SIGNOFF) run signoff/ragged_transposer.toml -j $(SIGNOFF_JOBS) --out build/signoff/full-ragged_transposer
 
+# the project's own checks on the final layouts and both levels' runs
+FINAL_CHECKS := CHECK_SLICE_DEF=build/transposer_slice/final.def \
+    CHECK_TOP_DEF=build/ragged_transposer/final.def \
+    FLAT_SLICE_RUN=build/signoff/full-transposer_slice FLAT_TOP_RUN=build/signoff/full-ragged_transposer
+
 signoff: signoff-slice signoff-top
-	checks/ci.sh checks-slice checks-top checks-bad
+	$(FINAL_CHECKS) checks/ci.sh checks-slice checks-top checks-bad checks-levels checks-levels-bad
