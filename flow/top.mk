@@ -10,7 +10,9 @@ THREADS ?= 8
 
 TOP_RTL ?= rtl/common/clock_gate.sv rtl/common/reset_synchronizer.sv $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/$(TOP)/func.sdc
-TOP_CONSTRAINTS := $(sort $(wildcard constraints/$(TOP)/*.sdc))
+# the layout reads every constraint file but that of the timing views
+TOP_VIEW_SDC := constraints/$(TOP)/views.sdc
+TOP_CONSTRAINTS := $(filter-out $(TOP_VIEW_SDC),$(sort $(wildcard constraints/$(TOP)/*.sdc)))
 TOP_NETLIST := $(TOP_OUT)/synth/$(TOP).v
 
 # the slice as the top sees it: its abstract and its slow-corner timing view,
@@ -94,6 +96,36 @@ $(TOP_OUT)/final.gds: $(call top_stamp,gds)
 
 $(call top_stamp,gds): $(TOP_FLOW)/stream_gds.py $(TOP_OUT)/final.def $(TOP_SLICE_LEF) $(SLICE_OUT)/final.gds
 
+# hand-off views
+# Their stamps stay in the views folder, so that writing the views touches no
+# file of the layout.
+TOP_VIEWS := $(TOP_OUT)/views
+TOP_VIEW_CORNERS := ss tt ff
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/$(TOP),.lef .v .sdc) \
+    $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib $(TOP_VIEWS)/$(TOP)_$(corner).spef)
+
+top_view_stamp = $(TOP_VIEWS)/stamps/$(1).sha256
+
+$(TOP_VIEWS)/stamps/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP).v $(TOP_VIEWS)/$(TOP).sdc &: $(call top_view_stamp,views)
+	@mkdir -p $(TOP_OUT)/logs
+	$(TOP_ENV) $(call layout_stage,$(TOP_FLOW)/views.tcl,$(TOP_OUT)/logs/views.log)
+
+$(call top_view_stamp,views): $(TOP_FLOW)/views.tcl $(TOP_COMMON) $(TOP_OUT)/final.def $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS)
+
+# one corner a session, each with the slices' view of that corner
+$(TOP_VIEWS)/$(TOP)_%.lib $(TOP_VIEWS)/$(TOP)_%.spef: $(call top_view_stamp,view_corner) $(TOP_OUT)/final.def
+	@mkdir -p $(TOP_OUT)/logs
+	VIEW_CORNER=$* $(TOP_ENV) TOP_SDC=$(TOP_VIEW_SDC) \
+	    $(call layout_stage,$(TOP_FLOW)/view_corner.tcl,$(TOP_OUT)/logs/views_$*.log)
+
+$(call top_view_stamp,view_corner): $(TOP_FLOW)/view_corner.tcl $(TOP_COMMON) $(TOP_OUT)/final.def \
+    $(TOP_VIEW_SDC) $(TOP_CONSTRAINTS) $(TOP_SLICE_CORNERS)
+
 # timing of the routed top on extracted wires, at every corner, in each mode
 $(TOP_OUT)/reports/routed_%.txt: $(call top_stamp,routed_%)
 	@mkdir -p $(TOP_OUT)/logs
@@ -130,7 +162,7 @@ $(call top_stamp,ir_estimate): $(TOP_FLOW)/ir_estimate.tcl $(TOP_COMMON) $(TOP_O
     $(TOP_OUT)/reports/power_sources.toml $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-timing top-power-sources top-ir \
-    top-cts top-route top-final top-routed-timing top-image-routed \
+    top-cts top-route top-final top-views top-routed-timing top-image-routed \
     top-early top-floorplan-check top-floorplan-check-bad top-image top-ci
 
 top-synth: $(TOP_NETLIST)
@@ -142,7 +174,8 @@ top-power-sources: $(TOP_OUT)/reports/power_sources.toml
 top-ir: $(TOP_OUT)/reports/ir_estimate.txt
 top-cts: $(TOP_OUT)/10_clock_tree.def
 top-route: $(TOP_OUT)/12_detail_route.def
-top-final: $(TOP_OUT)/final.def $(TOP_OUT)/final.gds
+top-final: $(TOP_OUT)/final.def $(TOP_OUT)/final.gds top-views
+top-views: $(TOP_VIEW_FILES)
 top-routed-timing: $(TOP_OUT)/reports/routed_func.txt $(TOP_OUT)/reports/routed_shift.txt
 
 # constraints and taps of the placed top
