@@ -26,7 +26,6 @@ name = "transposer_slice"
 lef = "build/transposer_slice/views/transposer_slice.lef"
 gds = "build/transposer_slice/final.gds"
 lib = { slow = "build/transposer_slice/views/transposer_slice_ss.lib", typical = "build/transposer_slice/views/transposer_slice_tt.lib", fast = "build/transposer_slice/views/transposer_slice_ff.lib" }
-report = "build/signoff/record-transposer_slice/report.json"
 
 [power]
 # the bumps' feed points on the M9 straps (layer, x and y in um): three on
