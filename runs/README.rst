@@ -86,3 +86,14 @@ did not produce the figure. Each run has a short record in this folder.
      - --
      - --
      - `slice abstract corrected <r06_slice_abstract.rst>`_
+   * - R7
+     - 79867d5
+     - both
+     - whole sign-off, flat timing
+     - +28.9 top, +14.7 flat
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 2,696 top cells, 558.63 x 287.28 um
+     - `both levels sign off <r07_top_signoff.rst>`_

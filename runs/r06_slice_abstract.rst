@@ -17,4 +17,6 @@ the pin's width and touches its end, which changed that one pin and nothing
 else. The slice's layout, GDS, netlist and timing views are unchanged (the
 same SHA-256 sums as at the freeze), so the budgets and the slice's sign-off
 stand. The abstract was frozen again at commit 79867d5, and the top was
-routed again from its floorplan on it, with 0 router violations.
+built again from its floorplan on it. Its routing came out identical (the
+same SHA-256 sum of the routed DEF), and the top's routing check then passed
+(R7).
