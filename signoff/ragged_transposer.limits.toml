@@ -69,3 +69,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_beats_per_cycle"
 min = 0.94
+
+# outline frozen at RTL freeze: 558.63 x 287.28 um, eight slices in two rows
+# with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 160500

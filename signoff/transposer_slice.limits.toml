@@ -33,3 +33,8 @@ macro_mw = { fakeram_256x64 = 4.0 }
 [[goal]]
 figure = "bench_beats_per_cycle"
 min = 0.94
+
+# outline frozen at RTL freeze: a square slice of 129.6 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16800
