@@ -8,7 +8,7 @@ CHECKS_OUT := build/checks
 # written netlist as CHECK_SLICE_NETLIST. A netlist is named after its DEF.
 CHECK_SLICE_DEF ?= build/transposer_slice/7_detail_place.def
 CHECK_TOP_DEF ?= build/ragged_transposer/8_detail_place.def
-CHECK_SLICE_LEF ?= build/transposer_slice/views/transposer_slice.lef
+CHECK_SLICE_LEF ?= handoff/transposer_slice/transposer_slice.lef
 slice_export = $(CHECKS_OUT)/transposer_slice/$(basename $(notdir $(CHECK_SLICE_DEF))).v
 top_export = $(CHECKS_OUT)/ragged_transposer/$(basename $(notdir $(CHECK_TOP_DEF))).v
 CHECK_SLICE_NETLIST ?= $(slice_export)

@@ -15,9 +15,9 @@ TOP_VIEW_SDC := constraints/$(TOP)/views.sdc
 TOP_CONSTRAINTS := $(filter-out $(TOP_VIEW_SDC),$(sort $(wildcard constraints/$(TOP)/*.sdc)))
 TOP_NETLIST := $(TOP_OUT)/synth/$(TOP).v
 
-# the slice as the top sees it: its abstract and its slow-corner timing view,
-# and from the clock tree on its typical and fast views too
-TOP_SLICE_LEF ?= $(SLICE_OUT)/views/$(SLICE).lef
+# the slice as the top sees it: its committed abstract and its slow-corner
+# timing view, and from the clock tree on its typical and fast views too
+TOP_SLICE_LEF ?= handoff/$(SLICE)/$(SLICE).lef
 TOP_SLICE_LIB ?= $(SLICE_OUT)/views/$(SLICE)_ss.lib
 TOP_SLICE_LIB_TT ?= $(SLICE_OUT)/views/$(SLICE)_tt.lib
 TOP_SLICE_LIB_FF ?= $(SLICE_OUT)/views/$(SLICE)_ff.lib

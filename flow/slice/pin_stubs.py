@@ -9,6 +9,8 @@ import sys
 
 RECT = re.compile(r"^(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;")
 EPSILON = 1e-6
+HEADER = ("# Generated file, do not edit: the abstract of transposer_slice, written from the routed "
+          "slice by make slice-views (flow/slice/views.tcl, flow/slice/pin_stubs.py).")
 
 
 def touches(pin, stub):
@@ -51,7 +53,11 @@ def main(source, target):
             indent = RECT.match(lines[pin_number]).group(1)
             lines[pin_number] = f"{indent}RECT  {box[0]:g} {box[1]:g} {box[2]:g} {box[3]:g} ;"
 
+    # the writer's own header gives way to the project's
     kept = [line for number, line in enumerate(lines) if number not in dropped]
+    while kept and kept[0].startswith("#"):
+        kept.pop(0)
+    kept.insert(0, HEADER)
     open(target, "w").write("\n".join(kept))
     print(f"pin stubs merged: {len(dropped)}")
 
