@@ -8,13 +8,19 @@ set period [get_property $clock period]
 set window [expr {max(0.05 * $period, 30.0)}]
 set slice_limit $env(FLAT_BALANCE_LIMIT)
 
-# clock arrival at a pin, midway between early and late
-proc arrival {pin} {
+# early and late clock arrival at a pin
+proc arrivals {pin} {
     global clock_name
     with_output_to_variable text { report_arrival -digits 3 $pin }
     if {![regexp "\\($clock_name \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
         error "no rising clock arrival at [get_full_name $pin]"
     }
+    list $early $late
+}
+
+# clock arrival at a pin, midway between early and late
+proc arrival {pin} {
+    lassign [arrivals $pin] early late
     expr {($early + $late) / 2.0}
 }
 
@@ -27,6 +33,7 @@ proc stats {values} {
 # clock pins by level
 # Clock gates are no sinks of the tree, and the SRAMs are counted apart.
 set top_times {}
+set sinks {}
 set slice_times {}
 set sram_times {}
 set time_of {}
@@ -36,16 +43,20 @@ foreach pin [all_registers -clock_pins] {
     set master [get_property $cell ref_name]
     if {[string match ICG* $master]} continue
     set name [get_full_name $pin]
-    set time [arrival $pin]
+    lassign [arrivals $pin] early late
+    set time [expr {($early + $late) / 2.0}]
     dict set time_of $name $time
     dict set clock_pin_of [get_full_name $cell] $name
     set lane 0
     if {$scope eq "flat" && ![regexp {^gen_slice\[(\d+)\]\.u_slice/} $name -> lane]} {
         lappend top_times $time
+        dict lappend sinks top [list $time $early $late]
     } elseif {[string match fakeram* $master]} {
         dict lappend sram_times $lane $time
+        dict lappend sinks "$lane SRAMs" [list $time $early $late]
     } else {
         dict lappend slice_times $lane $time
+        dict lappend sinks "$lane registers" [list $time $early $late]
     }
 }
 
@@ -124,6 +135,52 @@ if {$scope eq "flat"} {
     }
     judge [format "%s port registers  %d on the top's port paths, worst %s at %+.1f ps from the top registers" \
         $corner [llength $port_registers] $worst_name $worst] $worst $window
+}
+
+# insertion delay by level
+proc insertion {arrivals} {
+    if {![llength $arrivals]} { error "no clock pins to measure" }
+    set nominal [lsort -real [lmap item $arrivals { lindex $item 0 }]]
+    set early [tcl::mathfunc::min {*}[lmap item $arrivals { lindex $item 1 }]]
+    set late [tcl::mathfunc::max {*}[lmap item $arrivals { lindex $item 2 }]]
+    list [llength $nominal] [lindex $nominal 0] [expr {[tcl::mathop::+ {*}$nominal] / [llength $nominal]}] \
+        [lindex $nominal end] $early $late
+}
+
+set levels {}
+if {$scope eq "slice"} {
+    lappend levels "slice alone, registers" [dict get $sinks "0 registers"] \
+        "slice alone, SRAMs" [dict get $sinks "0 SRAMs"] \
+        "slice alone, all" [concat [dict get $sinks "0 registers"] [dict get $sinks "0 SRAMs"]]
+} else {
+    lappend levels "top registers" [dict get $sinks top]
+    set in_place {}
+    foreach lane [lsort -integer [dict keys $slices]] {
+        set row [expr {$lane < 4 ? "north" : "south"}]
+        lappend levels "lane $lane $row, registers" [dict get $sinks "$lane registers"] \
+            "lane $lane $row, SRAMs" [dict get $sinks "$lane SRAMs"]
+        lappend in_place {*}[dict get $sinks "$lane registers"] {*}[dict get $sinks "$lane SRAMs"]
+    }
+    lappend levels "slices in place, all" $in_place
+}
+
+set table [open $out/insertion.rpt w]
+puts $table $generated
+puts $table "[expr {$scope eq "slice" ? "transposer_slice" : "ragged_transposer"}], func mode, $corner corner, clock insertion delay from the clk port\n"
+puts $table [format "%-28s %6s %9s %9s %9s %11s %11s" sinks pins "min (ps)" "mean (ps)" "max (ps)" "early (ps)" "late (ps)"]
+foreach {level arrivals} $levels {
+    lassign [insertion $arrivals] count low mean high early late
+    puts $table [format "%-28s %6d %9s %9s %9s %11s %11s" $level $count [ps $low] [ps $mean] [ps $high] [ps $early] [ps $late]]
+}
+puts $table "\nmin, mean and max are nominal, midway between early and late arrival. early is the"
+puts $table "earliest and late the latest arrival with the derates of the SDC."
+close $table
+
+foreach {level arrivals} $levels {
+    if {![string match "* all" $level] && $level ne "top registers"} continue
+    lassign [insertion $arrivals] count low mean high
+    puts $summary [format "%s insertion %-22s %s to %s ps, mean %s ps, %d pins" \
+        $corner [string map {", all" ""} $level] [ps $low] [ps $high] [ps $mean] $count]
 }
 close $summary
 

@@ -1,11 +1,12 @@
 # Include after tools/tools.mk and checks/checks.mk.
 
-FLAT_OUT := build/flat
+FLAT_OUT ?= build/flat
 FLAT_SLICE_RUN ?= build/signoff/full-transposer_slice
 FLAT_TOP_RUN ?= build/signoff/full-ragged_transposer
 FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_RUN)/layout/final.v
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_RUN)/layout/final.v
 FLAT_SLICE_SPEF_DIR ?= $(FLAT_SLICE_RUN)/parasitics
+FLAT_TOP_SPEF_DIR ?= $(FLAT_TOP_RUN)/parasitics
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 
@@ -19,7 +20,7 @@ flat_libs = $(foreach vt,LVT RVT SLVT,\
     $(flat_lib_dir)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
     $(flat_lib_dir)/fakeram_256x64.lib
 
-.PHONY: checks-levels checks-levels-estimate checks-levels-bad flat-timing flat-timing-estimate flat-timing-bad \
+.PHONY: checks-levels checks-levels-estimate checks-levels-bad flat-timing flat-timing-estimate flat-timing-bad flat-reports \
     ir-sum ir-sum-estimate ir-sum-bad clock-balance clock-balance-slice clock-balance-bad
 
 # the final layouts of both levels; the estimates run before the top is routed
@@ -33,6 +34,7 @@ checks-levels-bad: flat-timing-bad ir-sum-bad clock-balance-bad
 # alone, for the comparison of hold inside it.
 # $(call flat_session,SCRIPT,SCOPE,MODE,CORNER,OUT,TOP_NETLIST,TOP_SPEF,SLICE_SPEF)
 flat_session = mkdir -p $(5); FLAT_SCOPE=$(2) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_OUT=$(5) \
+    FLAT_SCRIPT=checks/$(1).tcl FLAT_TARGET=$@ \
     FLAT_LIBS="$(call flat_libs,$(4))" \
     FLAT_SDC=constraints/$(if $(filter flat,$(2)),ragged_transposer,transposer_slice)/$(3).sdc \
     FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(8) \
@@ -52,18 +54,35 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
         || { status=1; tail -3 $(1)/$(mode)_$(corner)/session.log; }; \
     cat $(1)/$(mode)_$(corner)/excerpt.txt >> $(1)/excerpt.txt 2>/dev/null || status=1;)) \
 cat $(1)/excerpt.txt; \
-if [ $$status -ne 0 ]; then echo "flat timing: FAIL, reports in $(1)"; exit 1; fi; \
-echo "flat timing: PASS, reports in $(1)"
+if [ $$status -ne 0 ]; then echo "flat timing: FAIL, reports in $(1)" | tee $(1)/result.txt; exit 1; fi; \
+echo "flat timing: PASS, reports in $(1)" | tee $(1)/result.txt
 endef
 
 flat-timing:
-	$(call flat_timing,$(FLAT_OUT)/timing,$(FLAT_TOP_NETLIST),$(FLAT_TOP_RUN)/parasitics,$(FLAT_SLICE_SPEF_DIR))
+	$(call flat_timing,$(FLAT_OUT)/timing,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF_DIR),$(FLAT_SLICE_SPEF_DIR))
+
+# reports of the last flat timing run for the top's views: setup at SS, hold at
+# FF and SS, and the slack at the slice pins of every port group
+FLAT_VIEWS ?= build/ragged_transposer/views/flat
+flat-reports:
+	@grep -q '^flat timing: PASS' $(FLAT_OUT)/timing/result.txt \
+	    || { echo "flat reports: no passing flat timing run in $(FLAT_OUT)/timing"; exit 1; }
+	rm -rf $(FLAT_VIEWS)
+	mkdir -p $(FLAT_VIEWS)
+	for mode in $(FLAT_MODES); do \
+	    cp $(FLAT_OUT)/timing/$${mode}_SS/setup.rpt $(FLAT_VIEWS)/$${mode}_setup_SS.rpt && \
+	    cp $(FLAT_OUT)/timing/$${mode}_FF/hold.rpt $(FLAT_VIEWS)/$${mode}_hold_FF.rpt && \
+	    cp $(FLAT_OUT)/timing/$${mode}_SS/hold.rpt $(FLAT_VIEWS)/$${mode}_hold_SS.rpt && \
+	    cp $(FLAT_OUT)/timing/$${mode}_SS/budgets.rpt $(FLAT_VIEWS)/$${mode}_budgets_setup_SS.rpt && \
+	    cp $(FLAT_OUT)/timing/$${mode}_FF/budgets.rpt $(FLAT_VIEWS)/$${mode}_budgets_hold_FF.rpt || exit 1; \
+	done
+	@ls $(FLAT_VIEWS)
 
 # the placed top, without its parasitics and tree
 # The netlist is written afresh from the placed DEF on every run. The DEF is
 # no prerequisite, so that a check never starts the layout flow.
 FLAT_PLACED_DEF ?= build/ragged_transposer/8_detail_place.def
-FLAT_SLICE_LEF ?= build/transposer_slice/views/transposer_slice.lef
+FLAT_SLICE_LEF ?= handoff/transposer_slice/transposer_slice.lef
 flat_placed_netlist := $(FLAT_OUT)/placed/ragged_transposer.v
 define flat_placed_export
 @mkdir -p $(dir $(flat_placed_netlist))
@@ -77,11 +96,15 @@ flat-timing-estimate:
 	$(flat_placed_export)
 	$(call flat_timing,$(FLAT_ESTIMATE_OUT),$(flat_placed_netlist),,$(FLAT_SLICE_SPEF_DIR))
 
-# the slice's parasitics three times too large, on the placed top
+# the slice's parasitics three times too large, on the placed top, and the
+# top's route to one slice's ingress pin three times as long, on the routed top
 flat_make = $(MAKE) --no-print-directory -f tools/tools.mk -f checks/checks.mk -f checks/flat.mk
 FLAT_BAD := $(FLAT_OUT)/bad
+# the routed top's worst setup path enters lane 4 at this pin
+FLAT_BAD_LANE := 4
+FLAT_BAD_PIN := ingress_data[40]
 flat-timing-bad:
-	@mkdir -p $(FLAT_BAD)/spef
+	@mkdir -p $(FLAT_BAD)/spef $(FLAT_BAD)/top_spef
 	for corner in $(FLAT_CORNERS); do \
 	    python3 tests/cases/flat_timing/scale_spef.py $(FLAT_SLICE_SPEF_DIR)/$$corner.spef \
 	        $(FLAT_BAD)/spef/$$corner.spef 3 || exit 1; \
@@ -89,7 +112,14 @@ flat-timing-bad:
 	if $(flat_make) flat-timing-estimate FLAT_SLICE_SPEF_DIR=$(FLAT_BAD)/spef \
 	    FLAT_ESTIMATE_OUT=$(FLAT_BAD)/timing > $(FLAT_BAD)/flat_timing.log 2>&1; \
 	    then echo "flat timing check passed slices with scaled parasitics"; exit 1; fi
-	grep -h 'FAIL' $(FLAT_BAD)/timing/excerpt.txt | cut -c1-160
+	grep -h 'FAIL' $(FLAT_BAD)/timing/excerpt.txt > $(FLAT_BAD)/failures.txt
+	cut -c1-160 $(FLAT_BAD)/failures.txt
+	python3 tests/cases/flat_timing/slow_slice_pin.py --netlist $(FLAT_TOP_NETLIST) --spef $(FLAT_TOP_SPEF_DIR)/SS.spef \
+	    --lane $(FLAT_BAD_LANE) --pin '$(FLAT_BAD_PIN)' --factor 3 --out-spef $(FLAT_BAD)/top_spef/SS.spef
+	if $(flat_make) flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_TOP_SPEF_DIR=$(FLAT_BAD)/top_spef \
+	    FLAT_OUT=$(FLAT_BAD)/slow_pin > $(FLAT_BAD)/slow_pin.log 2>&1; \
+	    then echo "flat timing check passed a slow route to a slice pin"; exit 1; fi
+	grep -E '^$(FLAT_BAD_LANE) +[a-z]+ +ingress input .*FAIL' $(FLAT_BAD)/slow_pin/timing/func_SS/budgets.rpt
 
 # static IR drop of both levels added, per rail
 # Each level's share is the IR limit of its own sign-off, and the sum of both

@@ -214,10 +214,12 @@ ingress input        417 ps          550 ps          133 ps      258 ps
 ``ingress_ready``    375 ps          505 ps          130 ps      303 ps
 egress output        333 ps          465 ps          132 ps      343 ps
 ``egress_credit``    333 ps          465 ps          132 ps      343 ps
-descriptor, reset    (inside)        400 ps          408 ps      408 ps
+descriptor, reset    (inside)        400 ps          all         408 ps
 ===================  ==============  ==============  ==========  ============
 
-"Slice keeps" is the period less the budget and the setup uncertainty. Every
+"Slice keeps" is the period less the budget and the setup uncertainty. The
+descriptor, reset and error pins connect to the top's own registers, so the
+whole slice budget is the top's. Every
 slice input is registered at the pin and every output is driven from a flop,
 so each keeps more than the 250 ps that a buffer and a flop need. The slice
 SDC drives its inputs with the top's port buffer (``BUFx4_ASAP7_75t_R``) and

@@ -95,12 +95,31 @@ $(SLICE_VIEWS)/$(SLICE)_%.lib $(SLICE_VIEWS)/$(SLICE)_%.spef: $(call slice_stamp
 
 $(call slice_stamp,view_corner): $(SLICE_FLOW)/view_corner.tcl $(SLICE_COMMON) $(SLICE_OUT)/final.def $(SLICE_CONSTRAINTS)
 
+# port budgets of the slice by port group, from both sign-off configurations
+SLICE_BUDGET_TABLE := $(SLICE_VIEWS)/$(SLICE)_budgets.csv
+slice-budget-table: $(SLICE_BUDGET_TABLE)
+
+$(SLICE_BUDGET_TABLE): flow/slice/budget_table.py signoff/$(SLICE).toml signoff/$(SLICE).limits.toml \
+    signoff/ragged_transposer.toml signoff/ragged_transposer.limits.toml $(SLICE_CONSTRAINTS) rtl/slice/$(SLICE).sv
+	@mkdir -p $(@D)
+	python3 -B flow/slice/budget_table.py --out $@
+
+# a slice configuration without the egress budgets
+SLICE_BUDGET_BAD := build/budget_table_bad
+slice-budget-table-bad:
+	@mkdir -p $(SLICE_BUDGET_BAD)
+	python3 -B tests/cases/budget_table/drop_group.py signoff/$(SLICE).toml 'egress_*' $(SLICE_BUDGET_BAD)/$(SLICE).toml
+	if python3 -B flow/slice/budget_table.py --slice-config $(SLICE_BUDGET_BAD)/$(SLICE).toml \
+	    --out $(SLICE_BUDGET_BAD)/budgets.csv > $(SLICE_BUDGET_BAD)/budget_table.log 2>&1; \
+	    then echo "budget table written without the egress budgets"; exit 1; fi
+	cat $(SLICE_BUDGET_BAD)/budget_table.log
+
 # netlist for the equivalence check, from the detailed placement
 $(eval $(call slice_stage,equivalence_netlist,$(SLICE_OUT)/7_detail_place.def,layout_stage))
 
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-timing slice-cts slice-route \
     slice-final slice-views slice-export slice-equiv slice-early slice-floorplan-check \
-    slice-floorplan-check-bad slice-floorplan-check-final slice-image slice-image-routed slice-ci
+    slice-floorplan-check-bad slice-floorplan-check-final slice-budget-table slice-budget-table-bad slice-image slice-image-routed slice-ci
 
 slice-synth: $(SLICE_NETLIST)
 slice-floorplan: $(SLICE_OUT)/3_power_grid.def
@@ -111,7 +130,7 @@ slice-cts: $(SLICE_OUT)/8_clock_tree.def
 slice-route: $(SLICE_OUT)/10_detail_route.def
 slice-final: $(SLICE_OUT)/final.def $(SLICE_OUT)/final.gds
 slice-views: $(SLICE_VIEW_FILES)
-slice-export: slice-final slice-views
+slice-export: slice-final slice-views slice-budget-table
 
 # equivalence of the detailed placement with the RTL
 SLICE_EQUIV := $(SLICE_OUT)/equiv
