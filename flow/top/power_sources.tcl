@@ -11,8 +11,14 @@ set die_x [expr {[$die xMax] / double($dbu)}]
 set die_y [expr {[$die yMax] / double($dbu)}]
 set half [expr {$bump_pad / 2}]
 
-set file [open $reports/power_sources.toml w]
-puts $file "# bump feed points on the M9 straps: layer, x and y in um"
+# another registration of the bump map moves every bump by the same step
+set shift {0.0 0.0}
+if {[info exists ::env(TOP_BUMP_SHIFT)]} { set shift $::env(TOP_BUMP_SHIFT) }
+set target $reports/power_sources.toml
+if {[info exists ::env(TOP_POWER_SOURCES)]} { set target $::env(TOP_POWER_SOURCES) }
+
+set file [open $target w]
+puts $file "# bump feed points on the M9 straps: layer, x and y in um, bumps moved by $shift um"
 foreach net {VDD VSS} {
     set straps {}
     foreach swire [[$block findNet $net] getSWires] {
@@ -23,6 +29,10 @@ foreach net {VDD VSS} {
         }
     }
     lassign [dict get $bump_offset $net] first_x first_y
+    set first_x [expr {$first_x + [lindex $shift 0]}]
+    set first_y [expr {$first_y + [lindex $shift 1]}]
+    while {$first_x - $bump_pitch - $half >= 0} { set first_x [expr {$first_x - $bump_pitch}] }
+    while {$first_y - $bump_pitch - $half >= 0} { set first_y [expr {$first_y - $bump_pitch}] }
     set points {}
     set pads 0
     for {set x $first_x} {$x + $half <= $die_x} {set x [expr {$x + $bump_pitch}]} {
