@@ -7,6 +7,8 @@
 THREADS ?= 8
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+# --record renews runs/signoff.csv from a whole run
+SIGNOFF_RECORD ?=
 
 .DEFAULT_GOAL := all
 
@@ -15,10 +17,19 @@ include flow/slice.mk
 include flow/top.mk
 include checks/checks.mk
 -include checks/flat.mk
+include checks/pins.mk
 
-.PHONY: all test signoff signoff-slice signoff-top function-% mutants-%
+.PHONY: all test signoff signoff-slice signoff-top function-% mutants-% handoff slice-handoff-files \
+    top-handoff-files ir-registration ir-registration-bad
 
-all: slice-export top-final
+all: slice-export slice-handoff-files top-final top-port-table
+
+# hand-off files committed under handoff/, rewritten from the build
+slice-handoff-files: $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_PIN_TABLE) $(SLICE_BUDGET_TABLE)
+top-handoff-files: $(TOP_PORT_TABLE)
+handoff: slice-handoff-files top-handoff-files
+	cp $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_PIN_TABLE) $(SLICE_BUDGET_TABLE) handoff/$(SLICE)/
+	cp $(TOP_PORT_TABLE) handoff/$(TOP)/
 
 # function checks of one level: specification lock, design file, testbench,
 # and coverage from RTL freeze on
@@ -32,23 +43,48 @@ mutants-%:
 CI_STEPS := function-transposer_slice function-ragged_transposer \
     mutants-transposer_slice mutants-ragged_transposer \
     slice-gpl slice-equiv slice-early slice-floorplan-check slice-floorplan-check-bad \
-    slice-views top-gpl top-early top-floorplan-check top-floorplan-check-bad \
+    slice-views top-gpl top-early top-floorplan-check top-floorplan-check-bad pin-placement pin-placement-bad \
+    ir-registration-bad slice-budget-table-bad \
     checks-slice checks-bad
 
 test:
 	checks/ci.sh $(CI_STEPS)
 
 # whole sign-off of each level, the slice first, then the project's own checks
-signoff-slice: slice-export
-	$(SIGNOFF) run signoff/transposer_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/full-transposer_slice
+signoff-slice: slice-export slice-handoff-files
+	$(SIGNOFF) run signoff/transposer_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/full-transposer_slice
 
-signoff-top: signoff-slice all
-	$(SIGNOFF) run signoff/ragged_transposer.toml -j $(SIGNOFF_JOBS) --out build/signoff/full-ragged_transposer
+signoff-top: signoff-slice all top-handoff-files
+	$(SIGNOFF) run signoff/ragged_transposer.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/full-ragged_transposer
+
+# the top's static drop with its bump map moved to the registration farthest
+# from the assumed one, 25 um in x and y
+IR_MOVED := build/ir_registration
+IR_MOVED_SHIFT := 25 25
+ir_registration = python3 -B checks/ir_registration.py --assumed $(TOP_OUT)/reports/power_sources.toml
+
+ir-registration: $(TOP_OUT)/reports/power_sources.toml $(TOP_OUT)/final.def
+	@mkdir -p $(IR_MOVED)
+	$(TOP_ENV) TOP_BUMP_SHIFT="$(IR_MOVED_SHIFT)" TOP_POWER_SOURCES=$(IR_MOVED)/power_sources.toml \
+	    $(call layout_report,$(TOP_FLOW)/power_sources.tcl,$(IR_MOVED)/power_sources.log)
+	$(ir_registration) --config signoff/$(TOP).toml --moved $(IR_MOVED)/power_sources.toml --out $(IR_MOVED)/$(TOP).toml
+	$(SIGNOFF) run $(IR_MOVED)/$(TOP).toml --only ir -j $(SIGNOFF_JOBS) --out build/signoff/ir-moved
+
+# a configuration whose feed points are not the assumed registration's
+ir-registration-bad: $(TOP_OUT)/reports/power_sources.toml
+	@mkdir -p $(IR_MOVED)/bad
+	python3 -B tests/cases/ir_registration/move_point.py signoff/$(TOP).toml $(IR_MOVED)/bad/$(TOP).toml
+	if $(ir_registration) --config $(IR_MOVED)/bad/$(TOP).toml --moved $(TOP_OUT)/reports/power_sources.toml \
+	    --out $(IR_MOVED)/bad/moved.toml > $(IR_MOVED)/bad/check.log 2>&1; \
+	    then echo "registration check passed a configuration with a moved feed point"; exit 1; fi
+	cat $(IR_MOVED)/bad/check.log
 
 # the project's own checks on the final layouts and both levels' runs
 FINAL_CHECKS := CHECK_SLICE_DEF=build/transposer_slice/final.def \
     CHECK_TOP_DEF=build/ragged_transposer/final.def \
-    FLAT_SLICE_RUN=build/signoff/full-transposer_slice FLAT_TOP_RUN=build/signoff/full-ragged_transposer
+    FLAT_SLICE_RUN=build/signoff/full-transposer_slice FLAT_TOP_RUN=build/signoff/full-ragged_transposer \
+    PIN_TOP_DEF=build/ragged_transposer/final.def
 
 signoff: signoff-slice signoff-top
-	$(FINAL_CHECKS) checks/ci.sh checks-slice checks-top checks-bad checks-levels checks-levels-bad
+	$(FINAL_CHECKS) checks/ci.sh checks-slice checks-top checks-bad checks-levels flat-reports checks-levels-bad \
+	    pin-placement pin-placement-bad ir-registration ir-registration-bad

@@ -23,7 +23,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "transposer_slice"
-lef = "build/transposer_slice/views/transposer_slice.lef"
+lef = "handoff/transposer_slice/transposer_slice.lef"
 gds = "build/transposer_slice/final.gds"
 lib = { slow = "build/transposer_slice/views/transposer_slice_ss.lib", typical = "build/transposer_slice/views/transposer_slice_tt.lib", fast = "build/transposer_slice/views/transposer_slice_ff.lib" }
 
@@ -1389,6 +1389,11 @@ input_ns = [0.0, 0.458]
 output_ns = [0.0, 0.458]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# the hand-off table of the top's ports
+[[rebuilt]]
+committed = "handoff/ragged_transposer/ragged_transposer_ports.csv"
+built = "build/ragged_transposer/views/ragged_transposer_ports.csv"
 
 [[fault]]
 patch = "tests/cases/bench/late_column_reset.patch"

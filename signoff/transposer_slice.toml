@@ -29,6 +29,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan; the RTL ties scan_out low"
 
+# the hand-off files that the top was built against
+[[rebuilt]]
+committed = "handoff/transposer_slice/transposer_slice.lef"
+built = "build/transposer_slice/views/transposer_slice.lef"
+
+[[rebuilt]]
+committed = "handoff/transposer_slice/transposer_slice_pins.csv"
+built = "build/transposer_slice/views/transposer_slice_pins.csv"
+
+[[rebuilt]]
+committed = "handoff/transposer_slice/transposer_slice_budgets.csv"
+built = "build/transposer_slice/views/transposer_slice_budgets.csv"
+
 # slice budgets: the top keeps 130 ps of every port that crosses a slice,
 # driven by the top's port buffer and loaded by the route over a slice
 [[timing.port]]
