@@ -46,6 +46,21 @@ Clock balance         Mean clock arrival at each slice's          30 ps a slice,
                       registers against the mean at the top's     41.65 ps at                                   (``tests/cases/clock_balance``): +79.4 ps
                       own registers, and every register on a top  port registers                                at SS
                       port path, at SS, TT and FF
+Port groups, flat     Worst setup (SS) and hold (FF) slack of     no negative      ``make flat-timing``         the top's net to lane 4's
+                      each slice port group on each of the eight  slack, a path                                 ``ingress_data[40]`` three times slower
+                      instances, through the instance's pins      in every group                                (``tests/cases/flat_timing``): -381.6 ps
+                                                                                                                at lane 4's ingress
+Pin placement         The committed pin table equals the          every pin        ``make pin-placement``       lane 2 mirrored, lane 5 one pin slot east
+                      abstract that the top read, every slice                                                   and two table rows swapped
+                      instance has its pins at the table's                                                      (``tests/cases/pin_placement``)
+                      offsets, and on a routed top the top's
+                      wires reach every connected slice pin
+Budget table          Every slice port group has a budget in      every group      ``make slice-budget-table``  the egress entries removed from a copy of
+                      the sign-off configuration, agreeing with                                                 the configuration
+                      the SDC's period                                                                          (``tests/cases/budget_table``)
+Bump registration     The committed feed points are those of the  equal            ``make ir-registration``     the first VDD feed point moved by 5 um
+                      assumed registration, before the top's                                                    (``tests/cases/ir_registration``)
+                      drop is run with the bumps moved
 ====================  ==========================================  ===============  ===========================  ==========================================
 
 ``make checks-slice``, ``make checks-top`` and ``make checks-bad`` run the

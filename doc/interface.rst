@@ -14,32 +14,32 @@ block unless stated otherwise.
 Top-level ports
 ---------------
 
-===================  =====  ====================  =====================================
-Port                 Dir    Width                 Function
-===================  =====  ====================  =====================================
-``clk``              in     1                     clock, 833 ps
-``rst_n``            in     1                     reset, active low, asynchronous
-``ingress_valid``    in     ``NUM_SLICES``        beat offered on lane ``l``
-``ingress_data``     in     256 x ``NUM_SLICES``  16 BF16 elements of one token
-``ingress_side``     in     24 x ``NUM_SLICES``   sideband of the beat
-``ingress_ready``    out    ``NUM_SLICES``        lane ``l`` takes a beat
-``egress_valid``     out    ``NUM_SLICES``        egress beat on lane ``l``
-``egress_data``      out    256 x ``NUM_SLICES``  one element of 16 tokens
-``egress_credit``    in     ``NUM_SLICES``        one egress credit returned
-``mask_valid``       out    1                     mask beat
-``mask_data``        out    256                   validity of one tile pair
-``mask_tag``         out    32                    identity of the mask
-``mask_credit``      in     1                     one mask credit returned
-``reg_req``          in     1                     register request
-``reg_write``        in     1                     1 for a write
-``reg_addr``         in     16                    byte address
-``reg_wdata``        in     32                    write data
-``reg_ack``          out    1                     request done, one cycle
-``reg_rdata``        out    32                    read data, valid with ``reg_ack``
-``scan_en``          in     1                     scan shift enable
+===================  =====  ======================  =====================================
+Port                 Dir    Width                   Function
+===================  =====  ======================  =====================================
+``clk``              in     1                       clock, 833 ps
+``rst_n``            in     1                       reset, active low, asynchronous
+``ingress_valid``    in     ``NUM_SLICES``          beat offered on lane ``l``
+``ingress_data``     in     256 x ``NUM_SLICES``    16 BF16 elements of one token
+``ingress_side``     in     24 x ``NUM_SLICES``     sideband of the beat
+``ingress_ready``    out    ``NUM_SLICES``          lane ``l`` takes a beat
+``egress_valid``     out    ``NUM_SLICES``          egress beat on lane ``l``
+``egress_data``      out    256 x ``NUM_SLICES``    one element of 16 tokens
+``egress_credit``    in     ``NUM_SLICES``          one egress credit returned
+``mask_valid``       out    1                       mask beat
+``mask_data``        out    256                     validity of one tile pair
+``mask_tag``         out    32                      identity of the mask
+``mask_credit``      in     1                       one mask credit returned
+``reg_req``          in     1                       register request
+``reg_write``        in     1                       1 for a write
+``reg_addr``         in     16                      byte address
+``reg_wdata``        in     32                      write data
+``reg_ack``          out    1                       request done, one cycle
+``reg_rdata``        out    32                      read data, valid with ``reg_ack``
+``scan_en``          in     1                       scan shift enable
 ``scan_in``          in     4 x ``NUM_SLICES`` + 4  scan chain inputs
 ``scan_out``         out    4 x ``NUM_SLICES`` + 4  scan chain outputs
-===================  =====  ====================  =====================================
+===================  =====  ======================  =====================================
 
 Lane ``l`` uses bits ``[256l+255:256l]`` of ``ingress_data`` and
 ``egress_data``, bits ``[24l+23:24l]`` of ``ingress_side`` and bit ``l`` of
@@ -56,15 +56,15 @@ Ingress beat
 An ingress beat holds one token of one head: element ``e`` (``e`` = 0 to 15)
 is ``ingress_data[16e+15:16e]``. The sideband identifies the token.
 
-==========  =====  ================================================
-Bits        Name   Meaning
-==========  =====  ================================================
-``[5:0]``   SEG    segment index in the table
-``[16:6]``  TOKEN  token index within its segment, 0 to 2,047
-``[21:17]`` PASS   pass number
-``[22]``    OP     0 for a query row, 1 for a key row
-``[23]``    LAST   last token of the segment for this operand
-==========  =====  ================================================
+===========  =====  ================================================
+Bits         Name   Meaning
+===========  =====  ================================================
+``[5:0]``    SEG    segment index in the table
+``[16:6]``   TOKEN  token index within its segment, 0 to 2,047
+``[21:17]``  PASS   pass number
+``[22]``     OP     0 for a query row, 1 for a key row
+``[23]``     LAST   last token of the segment for this operand
+===========  =====  ================================================
 
 Each lane carries, for every pass in order and every segment in table order,
 all query tokens of the segment in token order and then all its key tokens.
@@ -260,8 +260,8 @@ Requests that meet                                Outcome
 write to BATCH or SEGMENT while MAPPER_BUSY or    refused: the register keeps its value,
 MASK_BUSY                                         ERROR.WRITE_REFUSED is set, ``reg_ack`` as
                                                   usual
-write of SEGMENTS or PASSES outside its range, or refused as above
-LENGTH of 0 or over 2,048
+write of SEGMENTS or PASSES outside its range,    refused as above
+or LENGTH of 0 or over 2,048
 START while MAPPER_BUSY or MASK_BUSY              refused, ERROR.START_REFUSED is set, the
                                                   running batch is not disturbed
 read of STATUS in the cycle in which a busy bit   the read returns the value before the edge

@@ -41,10 +41,10 @@ Level                       Contains                                        Buil
                             port, segment-offset table, tile mapper, mask   across both levels
                             generator, descriptor column registers, status
                             and error registers, ``NUM_SLICES`` slices
-``transposer_slice``        ingress buffer and aligner, write rotator, bank hardened partition,
-                            address generators, eight SRAMs, read rotator,  one abstract placed
-                            4x4 register transpose, mask fill, egress       at R0
-                            credit counter, descriptor queue
+``transposer_slice``        ingress buffer and aligner, write rotator,      hardened partition,
+                            bank address generators, eight SRAMs, read      one abstract placed
+                            rotator, 4x4 register transpose, mask fill,     at R0
+                            egress credit counter, descriptor queue
 ==========================  ==============================================  =====================
 
 ``NUM_SLICES`` is a parameter of the top with the value 8 or 6. It was set
@@ -285,18 +285,18 @@ pin slots of 0.432 um), so the straps fall between the same pin slots over
 every column. Columns and rows of slices stand as close as those grids allow
 to the slice side S = 129.6 um plus 12 um:
 
-========================  ==============================================  ==========
+========================  ==============================================  ================
 Item                      Derivation                                      Size
-========================  ==============================================  ==========
+========================  ==============================================  ================
 column pitch              floor((129.6 + 12) / 4.32) x 4.32               138.24 um
 vertical channel          138.24 - 129.6                                  8.64 um
 row pitch                 floor((129.6 + 12) / 2.16) x 2.16               140.4 um
 middle channel            140.4 - 129.6                                   10.8 um
 west logic column         11 um of rows for about 3,000 flops, and halo   13.2 um
 die width                 13.2 + 3 x 138.24 + 129.6, whole sites, + 1.08  558.63 um
-port buffer strips        7.56 um (28 rows) north, 8.64 um south
-die height                8.64 + 140.4 + 129.6 + 7.56 + 1.08             287.28 um
-========================  ==============================================  ==========
+port buffer strips        28 rows north, 32 rows south                    7.56 um, 8.64 um
+die height                8.64 + 140.4 + 129.6 + 7.56 + 1.08              287.28 um
+========================  ==============================================  ================
 
 The vertical channels are routing only, with hard placement blockages, because
 rows that short get no taps. The middle channel's rows run the whole die width
