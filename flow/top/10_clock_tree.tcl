@@ -22,7 +22,13 @@ set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
 clock_balance $reports/10_clock_tree_built.txt
-puts [read [set channel [open $reports/10_clock_tree_built.txt]]][close $channel]
+
+# slice clock pins brought to the median of the slices
+balance_slice_clocks $slow_corner $slice_clock_tolerance $slice_clock_rounds
+hold_slice_clocks_high
+estimate_parasitics -placement
+clock_balance $reports/10_clock_tree_balanced.txt
+puts [read [set channel [open $reports/10_clock_tree_balanced.txt]]][close $channel]
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin

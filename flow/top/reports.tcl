@@ -123,3 +123,94 @@ proc clock_balance {file} {
     }
     close $channel
 }
+
+# each slice's clock pin plus its own insertion delay, less the mean arrival at
+# the top's registers, at one corner
+proc slice_clock_errors {corner} {
+    upvar #0 slice_libs slice_libs slice_master slice_master
+    set sinks {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        if {[get_property [$pin instance] is_macro]} continue
+        lassign [clock_arrival $pin $corner] early late
+        lappend sinks [expr {($early + $late) / 2}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks]}]
+    set errors {}
+    foreach cell [lsort [lmap cell [get_cells -filter "ref_name == $slice_master" *] { get_full_name $cell }]] {
+        set pin [get_pins $cell/clk]
+        lassign [clock_arrival $pin $corner] early late
+        set latency [view_latency [dict get $slice_libs $corner] [get_property $pin slew_max]]
+        dict set errors $cell [expr {($early + $late) / 2 + $latency - $mean}]
+    }
+    return $errors
+}
+
+# The tree builder takes each slice's clock pin as one sink with the view's
+# insertion delay, and can leave a pin tens of ps ahead of the others. A slice
+# that arrives earlier than the median of the slices by more than the
+# tolerance gets a clock buffer ahead of its pin, at the leaf driver in the
+# middle channel. Of the clock buffer sizes that keep the pin's slew within
+# that of the other slice pins, the one that brings the slice nearest the
+# median is kept, and the buffer is taken out again if none brings it nearer
+# than it was.
+proc balance_slice_clocks {corner tolerance rounds} {
+    upvar #0 clock_buffers buffers
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    set done {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        estimate_parasitics -placement
+        set errors [slice_clock_errors $corner]
+        set values [lsort -real [dict values $errors]]
+        set count [llength $values]
+        set median [expr {([lindex $values [expr {($count - 1) / 2}]] + [lindex $values [expr {$count / 2}]]) / 2}]
+        puts [format "slice clocks, %s round %d: %s, median %+.1f ps" $corner $round \
+            [join [lmap {cell error} $errors { format "%s %+.1f" [regsub {^gen_slice\[(\d+)\].*} $cell {lane \1}] $error }] ", "] $median]
+        set early [dict keys [dict filter $errors script {cell error} {
+            expr {$error < $median - $tolerance && $cell ni $done}
+        }]]
+        if {![llength $early]} break
+
+        # no pin slower than the slowest slice clock pin that the tree built
+        set slew_limit [tcl::mathfunc::max {*}[lmap cell [dict keys $errors] { get_property [get_pins $cell/clk] slew_max }]]
+        foreach cell $early {
+            set iterm [[$block findInst $cell] findITerm clk]
+            set old_net [$iterm getNet]
+            set driver [$old_net getFirstOutput]
+            if {$driver eq "NULL"} { error "no driver on the clock net of $cell" }
+            set origin [[$driver getInst] getLocation]
+            set name [regsub {^gen_slice\[(\d+)\].*} $cell {slice\1_clock_delay}]
+            set buffer [insert_buffer -load_pins [get_pins $cell/clk] -buffer_cell [lindex $buffers 0] \
+                -buffer_name $name -net_name $name \
+                -location [list [expr {[lindex $origin 0] / double($dbu)}] [expr {[lindex $origin 1] / double($dbu)}]]]
+            set inst [$block findInst [get_full_name $buffer]]
+            set before [expr {abs([dict get $errors $cell] - $median)}]
+            set best {}
+            foreach master $buffers {
+                $inst swapMaster [$db findMaster $master]
+                estimate_parasitics -placement
+                if {[get_property [get_pins $cell/clk] slew_max] > $slew_limit} continue
+                set distance [expr {abs([dict get [slice_clock_errors $corner] $cell] - $median)}]
+                if {![llength $best] || $distance < [lindex $best 1]} { set best [list $master $distance] }
+            }
+            lassign [concat $best {{} 1e30}] master distance
+            if {$distance < $before} {
+                $inst swapMaster [$db findMaster $master]
+                puts [format "%s: %s ahead of its clock pin, %.1f ps from the median, was %.1f" $cell $master $distance $before]
+                incr added
+            } else {
+                set new_net [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $old_net
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $new_net
+                lappend done $cell
+                puts [format "%s: no buffer brings it nearer the median than %.1f ps" $cell $before]
+            }
+        }
+        detailed_placement
+    }
+    puts "slice clocks balanced with $added buffers"
+}

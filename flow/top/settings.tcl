@@ -167,10 +167,17 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_max_skew 25
 set clock_slew_limit 60
+# a slice clock pin more than 15 ps ahead of the slices' median at SS after the
+# tree gets a buffer, up to three rounds
+set slow_corner ss
+set slice_clock_tolerance 15.0
+set slice_clock_rounds 3
 
 # timing repair
+# Hold on the top's scan links read about 10 ps worse at sign-off than on the
+# global routes, so hold is repaired to 20 ps.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 20
 
 # routing
 set routing_adjustment 0.25
