@@ -2,19 +2,19 @@ name,figure,value
 ragged_transposer,bench_beats_per_cycle,0.9776
 ragged_transposer,bench_cycles,17614
 ragged_transposer,bench_mask_idle_cycles,0
-ragged_transposer,cell_area_um2,2695.86
+ragged_transposer,cell_area_um2,2812.51
 ragged_transposer,core_area_um2,158661
 ragged_transposer,die_area_um2,160483
 ragged_transposer,excepted_endpoints,4
 ragged_transposer,exceptions,4
-ragged_transposer,hold_slack_ns,0.007577
+ragged_transposer,hold_slack_ns,0.012503
 ragged_transposer,max_delays_ns,10.833
 ragged_transposer,period_ns,0.833
-ragged_transposer,power_mw,578.301
-ragged_transposer,setup_slack_ns,0.028938
+ragged_transposer,power_mw,578.731
+ragged_transposer,setup_slack_ns,0.023074
 ragged_transposer,synth_cells,7884
 ragged_transposer,timed_endpoints,21946
-ragged_transposer,wire_length_um,536839
+ragged_transposer,wire_length_um,536243
 transposer_slice,bench_beats_per_cycle,0.9603
 transposer_slice,bench_cycles,18530
 transposer_slice,cell_area_um2,2734.17
