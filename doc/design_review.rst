@@ -177,3 +177,26 @@ Second review
        batch before it is started.
      - reset runs with the bench's sources reset alongside; a stale beat
        sets ERROR.SLICE in the error run
+   * - DR-15
+     - medium
+     - The top's static drop of 2.17% of its 2.5% share was run at one
+       assumed bump registration. The chip's bump map can land anywhere on
+       the 50 um grid, and a registration that puts fewer pads on a rail
+       could raise the drop over the share.
+     - The drop is run at the assumed registration and at the farthest one,
+       25 um away in x and y. The M8 and M9 straps repeat every 5 um, so
+       every registration on the grid finds its rail's straps under its pads.
+       Both pass (worst 2.17% and 2.11%), and the integration notes state the
+       registrations that were run.
+     - ``make ir-registration`` (sign-off drop check on the moved feed
+       points), run R9
+   * - DR-16
+     - low
+     - Nothing stopped a later slice change from moving the pins or
+       obstructions that the top was routed against, since the top read the
+       slice's abstract from the build.
+     - The slice's abstract, pin table and budgets are committed; the top
+       reads the committed abstract, and the slice's sign-off compares each
+       rebuilt file with its committed copy.
+     - sign-off rebuilt check of the slice; ``make pin-placement`` on the
+       routed top, with a mirrored and a moved slice as its bad input

@@ -19,12 +19,22 @@ netlist                    views/transposer_slice.v                       views/
 parasitics, per corner     views/transposer_slice_{ss,tt,ff}.spef         views/ragged_transposer_{ss,tt,ff}.spef
 constraints                views/transposer_slice.sdc,                    views/ragged_transposer.sdc,
                            constraints/transposer_slice/                  constraints/ragged_transposer/
+pin order                  views/transposer_slice_pins.csv                views/ragged_transposer_ports.csv
+port budgets               views/transposer_slice_budgets.csv             --
+flat timing                --                                             views/flat/
 =========================  =============================================  ==============================================
 
 Each Liberty view is written in a session with only its own corner loaded,
 from an SDC without a driving cell or derates, so that a fast view never
 carries the slow clock-to-output. The SRAM has a typical timing view only,
 and every figure that rests on it is an estimate.
+
+The slice's abstract, its pin table and its budget table, and the top's port
+table, are also committed in handoff/, as generated files. The top is built
+against the committed abstract, and the sign-off of each level fails if a
+rebuilt file differs from its committed copy. ``make handoff`` copies the
+built files there after a deliberate change. The abstract was first committed
+at 1bfa41d, from the slice layout of 79867d5, and has not changed since.
 
 Outline, pins and layers
 ------------------------
@@ -33,32 +43,95 @@ The die is 558.63 x 287.28 um. Signals route on M1 to M7, and M8 and M9 carry
 only the supply mesh. Ingress ports stand on the north edge above their
 lane's column, egress ports on the south edge below it, the mask stream at the
 west end of the south edge, and the register port, ``clk``, ``rst_n`` and the
-scan ports on the west edge. Every slice has the same pins in the same order,
-on a pitch of 0.432 um (nine M5 tracks): ingress on its north edge and egress
-on its south edge on M5, and the descriptor, clock, reset, error and scan pins
-at mid-height on its west edge on M4. A third of every slice's M6 tracks are
-left free as horizontal bands for routing over the slice.
+scan ports on the west edge. The top's port table gives every port's edge,
+layer and offset from the die origin.
+
+Every slice has the same pins in the same order, on a pitch of 0.432 um (nine
+M5 tracks): ingress on its north edge and egress on its south edge on M5, and
+the descriptor, clock, reset, error and scan pins at mid-height on its west
+edge on M4. The slice's pin table gives each pin's edge, layer and offset from
+the slice origin, and all eight instances are placed in orientation N. The
+pin placement check (``make pin-placement``) confirms on the routed top that
+the table equals the abstract the top read, that every instance has its pins
+at the table's offsets, and that the top's wires reach all 4,752 connected
+slice pins. A third of every slice's M6 tracks are left free as horizontal
+bands for routing over the slice.
 
 Supply
 ------
 
-The top's grid is fed at its M9 straps under the bumps. The layout assumes
-VDD and VSS bumps each on a 50 um grid, offset by 25 um, 16 um pads, with a
-VDD bump 12.5 um in from the die's south-west corner in x and y. The chip's
-bump map must confirm that registration, because the drop at the top depends
-on it. Each slice draws about 71 mW on the workload, 32 mW of it in its
-SRAMs.
+The top's grid is fed at its M9 straps under the bumps: VDD and VSS bumps each
+on a 50 um grid, offset by 25 um from each other, with 16 um pads. The layout
+assumes a VDD bump 12.5 um in from the die's south-west corner in x and y.
+The top's static drop was run at that registration and at the one farthest
+from it, with every bump moved 25 um in x and y, which puts VDD bumps where
+the VSS bumps were (``make ir-registration``). The M8 and M9 straps repeat
+every 5 um for each rail, so every registration on the 50 um grid finds the
+same straps under its pads. Both pass the top's share of 2.5% (run R9):
+
+====================================  =====================  =====================
+Registration (first VDD bump)         VDD drop               VSS drop
+====================================  =====================  =====================
+assumed, 12.5 um, 12.5 um             1.91% (13.4 mV)        2.17% (15.2 mV)
+moved, 37.5 um, 37.5 um               2.11% (14.8 mV)        2.03% (14.2 mV)
+====================================  =====================  =====================
+
+The slice's own drop adds 0.23%, so the sum stays under the 3% per rail of
+the requirements at either registration. The chip's bump map must use a 50 um
+grid for each rail with the rails 25 um apart; another pitch has not been run.
+
+Power on the workload (the top testbench's sustained run, TT), with each SRAM
+taken at 4 mW (run R9):
+
+==========================  ===============  =========================
+Level                       Power            Of which SRAMs
+==========================  ===============  =========================
+``transposer_slice``        71.0 mW          32 mW (8 x 4 mW)
+``ragged_transposer``       578.7 mW         256 mW (64 x 4 mW)
+top's own logic             11.0 mW          --
+==========================  ===============  =========================
 
 Timing
 ------
 
 The port budgets are those of the specification, counted from the mean clock
-arrival at the block's registers. The clock tree of the top balances each
-slice's clock pin against the slice's own insertion delay, which is about 230
-ps at SS, and the mean arrival at the registers is about 510 ps at SS. The
-slice budgets (ingress input 550 ps, ready output 505 ps, egress output and
-credit input 465 ps, descriptor and reset 400 ps) hold in every placed
-context, which the flat timing across both levels checks on every slice.
+arrival at the block's registers. The slice's budgets by port group, with the
+top's share of each and the load and driver that they assume, are in the
+budget table:
+
+=========================  ===========  ============  ===========  ===========  ==============
+Port group                 Slice        Top's share   Slice keeps  Load         Driver
+=========================  ===========  ============  ===========  ===========  ==============
+ingress input              550 ps       133 ps        258 ps       --           BUFx4 (LVT)
+ready output               505 ps       130 ps        303 ps       23.3 fF      --
+egress output              465 ps       132 ps        343 ps       23.3 fF      --
+credit input               465 ps       132 ps        343 ps       --           BUFx4 (LVT)
+descriptor, reset, error   400 ps       all           408 ps       23.3 fF      BUFx4 (LVT)
+scan, func mode            400 ps       200 ps        408 ps       23.3 fF      BUFx4 (LVT)
+scan, shift mode           4,000 ps     0 ps          5,975 ps     23.3 fF      BUFx4 (LVT)
+=========================  ===========  ============  ===========  ===========  ==============
+
+The flat timing of the final layouts gives each group's worst slack on each of
+the eight instances (views/flat/func_budgets_setup_SS.rpt and
+func_budgets_hold_FF.rpt). Every group has positive slack on every instance;
+the worst are listed in the run record of R9.
+
+Clock insertion delay from the ``clk`` port, without derates, for the chip's
+own balancing (``make clock-balance``, run R9):
+
+======  ======================  ======================  ======================
+Corner  Slice alone             Top's registers         Slices' registers
+                                                        at the top
+======  ======================  ======================  ======================
+SS      211.7 to 247.0 ps       499.5 to 535.3 ps       498.4 to 542.4 ps
+TT      151.7 to 179.6 ps       368.8 to 399.4 ps       367.3 to 417.8 ps
+FF      115.3 to 143.3 ps       294.8 to 322.8 ps       290.2 to 346.4 ps
+======  ======================  ======================  ======================
+
+The slice figures include its eight SRAM clock pins. The top's tree balances
+each slice's clock pin against the slice's own insertion delay at SS, so that
+the mean arrival at each slice's registers lies +1.0 to +9.7 ps from the
+mean at the top's registers at SS, and -1.8 to +26.4 ps at FF.
 
 Reset and neighbours
 --------------------
@@ -77,3 +150,16 @@ are slice ``l``'s four chains of 1,103 flops, and bits ``[35:32]`` are the
 top's own four chains of 736 flops. Shift at 100 MHz with ``scan_en`` high.
 The chain lengths and polarities are written by the stitching stage of each
 level into its reports.
+
+Estimates
+---------
+
+These figures rest on the SRAM's typical-only timing view or on its missing
+layout, and are estimates until the memory's own views are delivered:
+
+- every setup and hold figure on a path into or out of an SRAM, which the
+  constraints derate by 10% instead of the cells' 5%
+- the SRAMs' power, taken as 4 mW each, and the static drop that follows from
+  it
+- DRC and LVS inside the SRAM outline, which the GDS leaves as a black box
+- the top's drop at a bump map other than the two registrations above

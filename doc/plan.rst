@@ -194,7 +194,10 @@ so that the port registers lie within the sign-off window of the mean
 arrival. The top's tree drives the top's registers and the slices' clock
 pins, and balances each slice pin against the slice's own insertion delay,
 taken from its timing views, so that slice and top registers see the clock
-together. Flops and clock buffers are LVT.
+together. The tree builder takes each slice pin as a single sink and can leave
+one well ahead of the others, so after the tree a slice that is more than 15
+ps ahead of the slices' median at SS gets a clock buffer at its leaf driver,
+sized to bring it nearest the median. Flops and clock buffers are LVT.
 
 Timing budgets
 --------------
