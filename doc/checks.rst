@@ -63,6 +63,11 @@ Bump registration     The committed feed points are those of the  equal         
                       drop is run with the bumps moved
 ====================  ==========================================  ===============  ===========================  ==========================================
 
+The port group rows of the flat timing are seen to fail on setup only. No bad
+input slows a hold path through a slice pin, so a hold miss there rests on the
+same code as the setup rows and on the overall hold figure, which the tripled
+parasitics make fail.
+
 ``make checks-slice``, ``make checks-top`` and ``make checks-bad`` run the
 groups. The scripts and testbenches are in ``checks/``, and their outputs go
 to ``build/checks``.

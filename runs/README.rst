@@ -97,3 +97,25 @@ did not produce the figure. Each run has a short record in this folder.
      - 0
      - 2,696 top cells, 558.63 x 287.28 um
      - `both levels sign off <r07_top_signoff.rst>`_
+   * - R8
+     - 1419164
+     - both
+     - clean build, whole sign-off, own checks
+     - +25.4 top, +11.5 flat
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 2,759 top cell area; clock balance failed
+     - `first clean build <r08_clean_build.rst>`_
+   * - R9
+     - 476b600
+     - both
+     - clean build, whole sign-off, own checks, release
+     - +23.1 top, +16.6 flat
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 2,813 top cell area, 558.63 x 287.28 um
+     - `release 1.0 <r09_release.rst>`_
