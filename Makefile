@@ -18,6 +18,7 @@ include flow/top.mk
 include checks/checks.mk
 -include checks/flat.mk
 include checks/pins.mk
+include checks/hold.mk
 
 .PHONY: all test signoff signoff-slice signoff-top function-% mutants-% handoff slice-handoff-files \
     top-handoff-files ir-registration ir-registration-bad
@@ -44,7 +45,7 @@ CI_STEPS := function-transposer_slice function-ragged_transposer \
     mutants-transposer_slice mutants-ragged_transposer \
     slice-gpl slice-equiv slice-early slice-floorplan-check slice-floorplan-check-bad \
     slice-views top-gpl top-early top-floorplan-check top-floorplan-check-bad pin-placement pin-placement-bad \
-    ir-registration-bad slice-budget-table-bad \
+    ir-registration-bad slice-budget-table-bad hold-loss-bad \
     checks-slice checks-bad
 
 test:
@@ -87,4 +88,4 @@ FINAL_CHECKS := CHECK_SLICE_DEF=build/transposer_slice/final.def \
 
 signoff: signoff-slice signoff-top
 	$(FINAL_CHECKS) checks/ci.sh checks-slice checks-top checks-bad checks-levels flat-reports checks-levels-bad \
-	    pin-placement pin-placement-bad ir-registration ir-registration-bad
+	    pin-placement pin-placement-bad ir-registration ir-registration-bad hold-classes hold-loss-bad
