@@ -59,7 +59,7 @@ $(SLICE_OUT)/reports/placed_summary.txt: $(call slice_stamp,placed_timing)
 $(call slice_stamp,placed_timing): $(SLICE_FLOW)/placed_timing.tcl $(SLICE_COMMON) $(SLICE_OUT)/7_detail_place.def $(SLICE_CONSTRAINTS)
 
 # clock tree, routing and fill, at the slow and fast corners
-SLICE_TIMED := $(SLICE_CONSTRAINTS) $(SLICE_FLOW)/corners.tcl $(SLICE_FLOW)/reports.tcl
+SLICE_TIMED := $(SLICE_CONSTRAINTS) $(SLICE_FLOW)/corners.tcl $(SLICE_FLOW)/reports.tcl flow/scan_order.tcl flow/hold_repair.tcl
 $(eval $(call slice_stage,8_clock_tree,$(SLICE_OUT)/7_detail_place.def $(SLICE_TIMED),layout_stage))
 $(eval $(call slice_stage,9_global_route,$(SLICE_OUT)/8_clock_tree.def $(SLICE_TIMED),layout_stage))
 $(eval $(call slice_stage,10_detail_route,$(SLICE_OUT)/9_global_route.def $(SLICE_TIMED),layout_stage))

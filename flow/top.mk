@@ -75,7 +75,8 @@ $(eval $(call top_stage,8_detail_place,$(TOP_OUT)/7_scan_stitch.def $(TOP_FLOW)/
 
 # clock tree, routing and fill, at the slow and fast corners; the slice's
 # abstract and views are frozen before detailed routing starts
-TOP_TIMED := $(TOP_CONSTRAINTS) $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/reports.tcl $(TOP_FLOW)/nets.tcl $(TOP_SLICE_CORNERS)
+TOP_TIMED := $(TOP_CONSTRAINTS) $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/reports.tcl $(TOP_FLOW)/nets.tcl $(TOP_SLICE_CORNERS) \
+    flow/scan_order.tcl flow/hold_repair.tcl $(TOP_FLOW)/port_hold.tcl
 $(eval $(call top_stage,10_clock_tree,$(TOP_OUT)/8_detail_place.def $(TOP_TIMED)))
 $(eval $(call top_stage,11_global_route,$(TOP_OUT)/10_clock_tree.def $(TOP_TIMED)))
 $(eval $(call top_stage,12_detail_route,$(TOP_OUT)/11_global_route.def $(TOP_TIMED)))

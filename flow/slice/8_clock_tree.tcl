@@ -8,6 +8,7 @@ read_sdc $sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $hold_cells]
 
 # SRAM clock pins
 # The tree builder would give the SRAMs a tree of their own, balanced apart
@@ -28,8 +29,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
 # Each SRAM gets a buffer of its own, like the nearest leaf buffer of the
-# ungated tree and driven from the same net, so it sees the clock at the depth
-# of the registers around it. Gated branches are left out.
+# ungated tree, driven sram_clock_levels_up levels above that leaf (settings),
+# so that the SRAM is clocked no later than the registers around it. Gated
+# branches are left out.
 set dbu [$block getDbUnitsPerMicron]
 set ungated [list $clock_net]
 set leaves {}
@@ -65,28 +67,50 @@ foreach sram $srams {
     set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_[string map {. _} $name]]
     set net [odb::dbNet_create $block clknet_sram_[string map {. _} $name]]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    # the buffer hangs sram_clock_levels_up levels above the leaf
+    set source_net [[$nearest findITerm A] getNet]
+    for {set level 0} {$level < $sram_clock_levels_up} {incr level} {
+        set driver ""
+        foreach iterm [$source_net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set source_net [[$driver findITerm A] getNet]
+    }
+    [$buffer findITerm A] connect $source_net
     [$buffer findITerm Y] connect $net
     [$sram findITerm clk] connect $net
     # beside the pin, in the pin channel; legalization finds the row
     $buffer setLocation [expr {$x + ([$sram getOrient] eq "MY" ? 2 : -3) * $dbu}] $y
     $buffer setPlacementStatus PLACED
     puts $report [format "%-40s %s from %s (%.1f um away)" $name [[$nearest getMaster] getName] \
-        [[[$nearest findITerm A] getNet] getName] [expr {double($best) / $dbu}]]
+        [$source_net getName] [expr {double($best) / $dbu}]]
 }
 close $report
 global_connect
 detailed_placement
+
+# scan chains in the order of the built tree
+source [file join [file dirname [info script]] .. scan_order.tcl]
+set chain_ports {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} { lappend chain_ports $chain }
+order_scan_chains $block $chain_ports $reports/scan_order.txt
 
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again before any repair.
 set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read: they are read again on this
+# stage's estimated wires, as sign-off reads them on extracted ones.
+read_sdc $sdc
 
-repair_design
+# -case_ports: the scan enable, which functional mode holds at 0, keeps its slew
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+source [file join [file dirname [info script]] .. hold_repair.tcl]
+repair_hold_by_class $hold_target_scan $hold_target_data $hold_buffer_percent $reports/8_hold_repair.txt
 detailed_placement
 optimize_mirroring
 check_placement

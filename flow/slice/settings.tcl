@@ -54,21 +54,15 @@ set dont_use_cells [list *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* \
 
 # floorplan
 # The side is set for 52% in the final layout (cells, taps and SRAMs over the
-# core). A first core of 126.09 um, sized from a clock tree and repair trial
-# on the placement as handed over, measured at each stage:
-#   placed cells, with scan flops, port buffers and repair    2,235 um2
-#   clock tree, 274 buffers                                     +47 um2
-#   hold buffers, 5,476 (3,515 on scan links, 548 at SRAM
-#   inputs), with an 18 ps margin                              +460 um2
-#   setup repair, by resizing                                   -16 um2
-#   final cells                                               2,726 um2
-# With 5,618 um2 of SRAM and taps at 0.48% of the core, 52% needs
-# (2,726 + 5,618) / (0.52 - 0.0048) = 16,196 um2, or 127.3 um a side. The
-# core is 472 rows (0.27 um) by 2,360 sites (0.054 um), 127.44 um square, and
-# the placed design sits near 49%.
+# core). Release 1.1 repairs hold by endpoint class, and its final layout
+# measured 2,304 um2 of cells with 656 hold buffers (run R10), against 2,734
+# um2 with 5,681 hold buffers in release 1.0. With 5,618 um2 of SRAM and taps
+# at 0.47% of the core, 52% needs (2,304 + 5,618) / (0.52 - 0.0047) = 15,373
+# um2. The core is 460 rows (0.27 um) by 2,300 sites (0.054 um), 124.2 um
+# square, at 51.8% in the final layout (doc/plan.rst, Floorplan).
 set site asap7sc7p5t
-set core_rows 472
-set core_sites 2360
+set core_rows 460
+set core_sites 2300
 set core_margin 1.08
 set core_width [expr {$core_sites * 0.054}]
 set core_height [expr {$core_rows * 0.27}]
@@ -83,7 +77,7 @@ set min_row_length 14.0
 # west) across the pin channel. Banks 0 and 1 form the west column, 2 and 3 the
 # east one, with the even bank to the north. The array is flush with the east
 # edge of the core, where the backs of the east banks need no rows, and leaves
-# 24.6 um of rows on the west for the descriptor queue.
+# 21.3 um of rows on the west for the descriptor queue.
 set sram_master fakeram_256x64
 set sram_width 16.72
 set sram_height 42.0
@@ -158,14 +152,26 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_max_skew 30
+# Each SRAM's clock buffer hangs one level above the nearest leaf buffer. At
+# the leaf's depth the SRAMs were clocked about 40 ps after the registers that
+# drive them (SS), and their inputs, which ask 50 ps of hold, took 1,169 hold
+# buffers in release 1.0; their setup slack at SS is over 300 ps.
+set sram_clock_levels_up 1
 
 # timing repair
-# Hold is repaired at both corners, the SRAM inputs asking 50 ps at each. The
-# margin covers the step from global routes to extracted wires (about 7 ps
-# at the fast corner) and the top, where flat timing reads hold inside a block
-# 4 to 6 ps worse than the block alone.
+# Hold is repaired at both corners by endpoint class (flow/hold_repair.tcl),
+# to targets over the 8 ps hold uncertainty that cover what routing, fill and
+# extraction took from paths near them between the global routes and sign-off
+# (doc/plan.rst, Hold targets): scan links 10 ps, and register inputs, SRAM
+# inputs (50 ps of hold in their view) and port paths 14 ps. Flat timing read
+# hold inside a slice equal to the slice alone (run R9), so no more is kept.
 set setup_margin 10
-set hold_margin 18
+set hold_target_scan 10
+set hold_target_data 14
+set hold_buffer_percent 20
+# the kit's hold buffers, which the don't-use list above bars with the other
+# *xp* cells; their views are complete at SS, TT and FF
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # routing
 set routing_adjustment 0.25

@@ -180,7 +180,26 @@ proc clear_of_straps {x} {
     set half [expr {$period / 2}]
     set offset [expr {fmod($x - $first, $half)}]
     if {$offset < 0} { set offset [expr {$offset + $half}] }
-    expr {min($offset, $half - $offset) >= $keep}
+    # a nanometre below the clearance is rounding: positions come from database units
+    expr {min($offset, $half - $offset) >= $keep - 1e-3}
+}
+
+# south-edge pins already placed, by layer, which the mask pins keep a track from
+set taken [dict create]
+foreach bterm [$block getBTerms] {
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} continue
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    if {[$box yMin] != 0} continue
+    dict lappend taken [[$box getTechLayer] getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+proc clear_of_pins {layer x step} {
+    upvar #0 taken taken
+    if {![dict exists $taken $layer]} { return 1 }
+    foreach other [dict get $taken $layer] {
+        if {abs($other - $x) < $step - 1e-3} { return 0 }
+    }
+    return 1
 }
 
 set next [dict create]
@@ -190,7 +209,9 @@ foreach name [lsort -dictionary $mask_names] {
     set layer [lindex $mask_layers [expr {$index % [llength $mask_layers]}]]
     set step [expr {[[[ord::get_db_tech] findLayer $layer] getPitch] / double($dbu)}]
     set x [on_track $layer [dict get $next $layer] x]
-    while {$layer eq $crossing_layer && ![clear_of_straps $x]} { set x [expr {$x + $step}] }
+    while {($layer eq $crossing_layer && ![clear_of_straps $x]) || ![clear_of_pins $layer $x $step]} {
+        set x [expr {$x + $step}]
+    }
     put_pin $name $layer south $x
     dict set next $layer [expr {$x + 2 * $step}]
     incr index
@@ -203,7 +224,10 @@ foreach bterm [$block getBTerms] {
     set box [lindex [[lindex $bpins 0] getBoxes] 0]
     if {[[$box getTechLayer] getName] ne $crossing_layer} continue
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    if {![clear_of_straps $x]} { error "[$bterm getName] at x = $x um stands on an M7 strap" }
+    if {![clear_of_straps $x]} {
+        set offset [expr {fmod($x - $strap_first, $strap_period / 2)}]
+        error "[$bterm getName] at x = $x um stands on an M7 strap (offset $offset um, clearance $strap_keep um)"
+    }
 }
 if {[tcl::mathfunc::max {*}[dict values $next]] > $first_x + $side_x / 2} {
     error "mask pins run past the middle of the first column"

@@ -147,13 +147,28 @@ proc slice_clock_errors {corner} {
 
 # The tree builder takes each slice's clock pin as one sink with the view's
 # insertion delay, and can leave a pin tens of ps ahead of the others. A slice
-# that arrives earlier than the median of the slices by more than the
-# tolerance gets a clock buffer ahead of its pin, at the leaf driver in the
-# middle channel. Of the clock buffer sizes that keep the pin's slew within
+# that arrives earlier than the reference by more than the tolerance gets a
+# clock buffer ahead of its pin, at the leaf driver in the middle channel, and
+# one that arrives later takes its clock from one level further up the tree.
+# The reference is the median of the slices (median) or a number of ps after
+# the mean of the top's registers. Of the clock buffer sizes that keep the pin's slew within
 # that of the other slice pins, the one that brings the slice nearest the
-# median is kept, and the buffer is taken out again if none brings it nearer
-# than it was.
-proc balance_slice_clocks {corner tolerance rounds} {
+# reference is kept, and the buffer is taken out again if none brings it
+# nearer than it was. Wires are estimated from placement (placement) or from
+# global routes (global_routing), which are routed again for each try.
+# With global routes, the caller has opened an incremental routing session;
+# each estimate routes what changed and opens the next one.
+proc balance_estimate {estimate} {
+    if {$estimate eq "global_routing"} {
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
+proc balance_slice_clocks {corner tolerance rounds {reference median} {estimate placement}} {
     upvar #0 clock_buffers buffers
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -161,17 +176,54 @@ proc balance_slice_clocks {corner tolerance rounds} {
     set added 0
     set done {}
     for {set round 0} {$round < $rounds} {incr round} {
-        estimate_parasitics -placement
+        balance_estimate $estimate
         set errors [slice_clock_errors $corner]
         set values [lsort -real [dict values $errors]]
         set count [llength $values]
         set median [expr {([lindex $values [expr {($count - 1) / 2}]] + [lindex $values [expr {$count / 2}]]) / 2}]
-        puts [format "slice clocks, %s round %d: %s, median %+.1f ps" $corner $round \
+        if {$reference ne "median"} { set median [expr {double($reference)}] }
+        puts [format "slice clocks, %s round %d: %s, reference %+.1f ps" $corner $round \
             [join [lmap {cell error} $errors { format "%s %+.1f" [regsub {^gen_slice\[(\d+)\].*} $cell {lane \1}] $error }] ", "] $median]
         set early [dict keys [dict filter $errors script {cell error} {
             expr {$error < $median - $tolerance && $cell ni $done}
         }]]
-        if {![llength $early]} break
+        set late [dict keys [dict filter $errors script {cell error} {
+            expr {$error > $median + $tolerance && $cell ni $done}
+        }]]
+        if {![llength $early] && ![llength $late]} break
+
+        # a late slice takes its clock from one level further up the tree,
+        # where that brings it nearer the reference
+        foreach cell $late {
+            set iterm [[$block findInst $cell] findITerm clk]
+            set old_net [$iterm getNet]
+            set driver [$old_net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                lappend done $cell
+                continue
+            }
+            set up_net [[[$driver getInst] findITerm A] getNet]
+            set before [expr {abs([dict get $errors $cell] - $median)}]
+            $iterm disconnect
+            $iterm connect $up_net
+            balance_estimate $estimate
+            set distance [expr {abs([dict get [slice_clock_errors $corner] $cell] - $median)}]
+            if {$distance < $before} {
+                puts [format "%s: clocked from %s, one level up, %.1f ps from the reference, was %.1f" \
+                    $cell [$up_net getName] $distance $before]
+                incr added
+                # the buffer that drove the slice alone goes
+                if {![llength [$old_net getITerms]] || [llength [$old_net getITerms]] == 1} {
+                    odb::dbInst_destroy [$driver getInst]
+                    odb::dbNet_destroy $old_net
+                }
+            } else {
+                $iterm disconnect
+                $iterm connect $old_net
+                lappend done $cell
+                puts [format "%s: one level up brings it no nearer the reference than %.1f ps" $cell $before]
+            }
+        }
 
         # no pin slower than the slowest slice clock pin that the tree built
         set slew_limit [tcl::mathfunc::max {*}[lmap cell [dict keys $errors] { get_property [get_pins $cell/clk] slew_max }]]
@@ -182,15 +234,20 @@ proc balance_slice_clocks {corner tolerance rounds} {
             if {$driver eq "NULL"} { error "no driver on the clock net of $cell" }
             set origin [[$driver getInst] getLocation]
             set name [regsub {^gen_slice\[(\d+)\].*} $cell {slice\1_clock_delay}]
+            for {set copy 2} {[$block findInst $name] ne "NULL"} {incr copy} {
+                set name [regsub {^gen_slice\[(\d+)\].*} $cell "slice\\1_clock_delay_$copy"]
+            }
             set buffer [insert_buffer -load_pins [get_pins $cell/clk] -buffer_cell [lindex $buffers 0] \
                 -buffer_name $name -net_name $name \
                 -location [list [expr {[lindex $origin 0] / double($dbu)}] [expr {[lindex $origin 1] / double($dbu)}]]]
             set inst [$block findInst [get_full_name $buffer]]
+            # the slice clock nets keep to their layers (nets.tcl)
+            if {[info procs hold_slice_clocks_high] ne ""} { hold_slice_clocks_high }
             set before [expr {abs([dict get $errors $cell] - $median)}]
             set best {}
             foreach master $buffers {
                 $inst swapMaster [$db findMaster $master]
-                estimate_parasitics -placement
+                balance_estimate $estimate
                 if {[get_property [get_pins $cell/clk] slew_max] > $slew_limit} continue
                 set distance [expr {abs([dict get [slice_clock_errors $corner] $cell] - $median)}]
                 if {![llength $best] || $distance < [lindex $best 1]} { set best [list $master $distance] }
@@ -198,7 +255,7 @@ proc balance_slice_clocks {corner tolerance rounds} {
             lassign [concat $best {{} 1e30}] master distance
             if {$distance < $before} {
                 $inst swapMaster [$db findMaster $master]
-                puts [format "%s: %s ahead of its clock pin, %.1f ps from the median, was %.1f" $cell $master $distance $before]
+                puts [format "%s: %s ahead of its clock pin, %.1f ps from the reference, was %.1f" $cell $master $distance $before]
                 incr added
             } else {
                 set new_net [$iterm getNet]
@@ -207,7 +264,7 @@ proc balance_slice_clocks {corner tolerance rounds} {
                 odb::dbInst_destroy $inst
                 odb::dbNet_destroy $new_net
                 lappend done $cell
-                puts [format "%s: no buffer brings it nearer the median than %.1f ps" $cell $before]
+                puts [format "%s: no buffer brings it nearer the reference than %.1f ps" $cell $before]
             }
         }
         detailed_placement

@@ -167,17 +167,33 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_max_skew 25
 set clock_slew_limit 60
-# a slice clock pin more than 15 ps ahead of the slices' median at SS after the
-# tree gets a buffer, up to three rounds
+# After the tree, each slice's registers are brought within 10 ps of a point
+# 10 ps after the mean of the top's registers at SS, up to three rounds: from
+# placement to sign-off the slices moved 1 to 25 ps (mean 10) earlier against
+# the top's registers (run R10), and the clock balance check allows 30 ps.
 set slow_corner ss
-set slice_clock_tolerance 15.0
+set slice_clock_offset 10.0
+set slice_clock_tolerance 10.0
 set slice_clock_rounds 3
 
 # timing repair
-# Hold on the top's scan links read about 10 ps worse at sign-off than on the
-# global routes, so hold is repaired to 20 ps.
 set setup_margin 10
-set hold_margin 20
+set hold_target_scan 10
+set hold_target_data 14
+# outputs driven from the top's own registers (port_hold.tcl): the largest
+# loss of a port path from global routes to sign-off (16.1 ps) and the flat
+# reading below the top alone (4.1 ps) ask 21 ps, 7 over the data target
+set register_outputs {reg_ack reg_rdata[*] mask_valid mask_data[*] mask_tag[*]}
+set output_hold_extra 7
+# the scan outputs' functional budget in func.sdc, and what flat timing read
+# below the top alone on the farthest of them (port_hold.tcl)
+set scan_outputs {scan_out[*]}
+set scan_output_budget 200
+set scan_output_setup_extra 20
+set hold_buffer_percent 20
+# the kit's hold buffers, which the don't-use list above bars with the other
+# *xp* cells; their views are complete at SS, TT and FF
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # routing
 set routing_adjustment 0.25
