@@ -233,6 +233,52 @@ north-row and a south-row slice.
 Derates are 5% early and late on cells and nets, and 10% on the SRAM, whose
 view is typical only. Figures that rest on that view are estimates.
 
+Hold targets
+------------
+
+Both levels keep the 8 ps hold uncertainty and the 5% on-chip variation of the
+constraints. Hold is repaired after the clock tree (on placement estimates)
+and again on the global routes, in two passes, each only at endpoints that
+miss their target (slack over the uncertainty):
+
+==========================================  ======  ====================================================
+Endpoint class                              Target  Derived from
+==========================================  ======  ====================================================
+scan link (SI fed by another scan flop)     10 ps   largest loss from global routes to sign-off of a
+                                                    slice link near the target, 8.2 ps (R9), 7.2 ps (R10)
+register input, SRAM input, port path       14 ps   largest such loss of an SRAM input, 8.8 ps (R9),
+                                                    12.6 ps (R10); the SRAM's view asks 50 ps of hold
+top outputs from the top's own registers    21 ps   largest loss of a top port path, 16.1 ps, and flat
+                                                    timing 4.1 ps below the top alone (R10)
+==========================================  ======  ====================================================
+
+The loss is the hold slack that routing, fill and extraction take from a path
+between the global routes and sign-off, read on the same netlist by ``make
+hold-classes`` for endpoints within 25 ps of the targets. Flat timing read hold
+inside a slice equal to the slice alone (R9), so the slice keeps no margin for
+its placed context. A slice's input port paths read at least 9 ps better in
+flat timing than alone, where the budget takes the top's share as zero, and
+need nothing more. The scan outputs of the top, which cross the die from each
+slice's west edge, are repaired to 20 ps over their functional budget of 200
+ps, because flat timing read the farthest of them 18.8 ps or more below the
+top alone (R10). These tighter constraints stand only in the layout stages;
+the constraints of sign-off are unchanged.
+
+Scan chains are stitched by location after global placement and ordered again
+after the clock tree, so that flops on one leaf net follow each other and a
+link sees the skew of two leaf nets only where a chain passes from one to the
+next. The kit's hold buffers (``HB1xp67`` to ``HB4xp67``, all three
+thresholds, with views at SS, TT and FF) are allowed to the repair.
+
+The slice clocks each SRAM from one level above the nearest leaf buffer. At
+the leaf's own depth the SRAMs were clocked about 40 ps after the registers
+that feed them, and their inputs took 1,169 hold buffers in release 1.0; their
+setup slack at SS is over 300 ps. The top brings each slice's registers to
+within 10 ps of a point 10 ps after the mean of its own registers at SS once
+the tree is built, delaying an early slice with a clock buffer and clocking a
+late one from one level up its branch; from placement to sign-off the slices
+moved 1 to 25 ps earlier against the top's registers (R10).
+
 Floorplan
 ---------
 
@@ -241,22 +287,27 @@ Slice
 
 The slice is square, at 52% utilization (placed cells, taps and macros over
 the core) in the final layout. The eight SRAMs take 8 x 16.72 x 42.0 = 5,618
-um2. The side is derived from the measured cell area after routing, which the
-first layouts showed to grow from 2,235 um2 at placement by the clock tree
-(47 um2) and about 5,500 hold buffers (460 um2), most of them on scan links
-and at the SRAM inputs:
+um2. The side is derived from the measured cell area of the final layout. In
+release 1.0 that area was 2,734 um2, of which 5,681 hold buffers took 474 um2,
+most of them on scan links and at the SRAM inputs. Release 1.1 repairs hold by
+endpoint class (Hold targets, below), and the cell area of the final layout
+fell to 2,304 um2 with 656 hold buffers (run R10), so the side was derived
+again:
 
 =============================  ===============================
 Item                           Value
 =============================  ===============================
 SRAM area                      5,618 um2
-cells in the final layout      2,726 um2
-taps                           0.48% of the core
-core area at 52%               (2,726 + 5,618) / (0.52 - 0.0048) = 16,196 um2
-core side                      127.44 um (472 rows)
-die side                       129.6 um
-utilization, final layout      51.9%
+cells in the final layout      2,304 um2
+taps                           0.47% of the core
+core area at 52%               (2,304 + 5,618) / (0.52 - 0.0047) = 15,373 um2
+core side                      124.2 um (460 rows of 0.27 um, 2,300 sites)
+die side                       126.36 um
+utilization, final layout      51.8%
 =============================  ===============================
+
+Release 1.0 had a core of 472 rows (127.44 um) and a die side of 129.6 um at
+51.9%.
 
 The SRAMs form a 2 x 4 array as four facing pairs. Bank ``b`` of half 0
 (mirrored, pins east) faces bank ``b`` of half 1 (pins west) across a shared
@@ -265,7 +316,7 @@ pin channel of 18 um, wide enough that its rows get taps after the halo. Banks
 within a column so that the lowest read-data pin of the upper bank keeps its
 spacing to the bank below. The array is 2 x (16.72 + 18 + 16.72) = 103 um wide
 and 85 um tall. It lies flush with the core's east edge, where the banks'
-backs face the edge and no rows are needed, and leaves 24.6 um of tapped rows
+backs face the edge and no rows are needed, and leaves 21.3 um of tapped rows
 on the west for the descriptor queue. Ingress logic lies in a band along the
 north edge and egress logic along the south edge. The descriptor, clock, reset
 and scan pins sit at mid-height on the west edge.
@@ -286,20 +337,24 @@ y, where rows and M4 tracks meet, so the slices' pins land on the top's
 tracks. The column pitch is a whole number of M7 strap periods (4.32 um, ten
 pin slots of 0.432 um), so the straps fall between the same pin slots over
 every column. Columns and rows of slices stand as close as those grids allow
-to the slice side S = 129.6 um plus 12 um:
+to the slice side S = 126.36 um plus 12 um:
 
 ========================  ==============================================  ================
 Item                      Derivation                                      Size
 ========================  ==============================================  ================
-column pitch              floor((129.6 + 12) / 4.32) x 4.32               138.24 um
-vertical channel          138.24 - 129.6                                  8.64 um
-row pitch                 floor((129.6 + 12) / 2.16) x 2.16               140.4 um
-middle channel            140.4 - 129.6                                   10.8 um
+column pitch              floor((126.36 + 12) / 4.32) x 4.32              138.24 um
+vertical channel          138.24 - 126.36                                 11.88 um
+row pitch                 floor((126.36 + 12) / 2.16) x 2.16              138.24 um
+middle channel            138.24 - 126.36                                 11.88 um
 west logic column         11 um of rows for about 3,000 flops, and halo   13.2 um
-die width                 13.2 + 3 x 138.24 + 129.6, whole sites, + 1.08  558.63 um
+die width                 13.2 + 3 x 138.24 + 126.36, whole sites, + 1.08 555.39 um
 port buffer strips        28 rows north, 32 rows south                    7.56 um, 8.64 um
-die height                8.64 + 140.4 + 129.6 + 7.56 + 1.08              287.28 um
+die height                8.64 + 138.24 + 126.36 + 7.56 + 1.08            281.88 um
 ========================  ==============================================  ================
+
+The die is 156,553 um2. Release 1.0, with S = 129.6 um, had a column pitch of
+138.24 um, a row pitch of 140.4 um and a die of 558.63 x 287.28 um (160,483
+um2).
 
 The vertical channels are routing only, with hard placement blockages, because
 rows that short get no taps. The middle channel's rows run the whole die width
