@@ -80,16 +80,19 @@ The slice's own drop adds 0.23%, so the sum stays under the 3% per rail of
 the requirements at either registration. The chip's bump map must use a 50 um
 grid for each rail with the rails 25 um apart; another pitch has not been run.
 
-Power on the workload (the top testbench's sustained run, TT), with each SRAM
-taken at 4 mW (run R9):
+Power on the workload (the top testbench's sustained run, TT), as sign-off
+forms it (run R9, release 1.0). Sign-off takes each SRAM at its view's power
+on the workload (3.4 mW) plus the 4 mW that the limits add to every instance;
+the last column takes each SRAM at 4 mW alone:
 
-==========================  ===============  =========================
-Level                       Power            Of which SRAMs
-==========================  ===============  =========================
-``transposer_slice``        71.0 mW          32 mW (8 x 4 mW)
-``ragged_transposer``       578.7 mW         256 mW (64 x 4 mW)
-top's own logic             11.0 mW          --
-==========================  ===============  =========================
+====================  ==========  =====  =====  ==================  =========  =================
+Level                 Registers   Logic  Clock  SRAMs or slices     Total      SRAMs at 4 mW
+====================  ==========  =====  =====  ==================  =========  =================
+``transposer_slice``  5.3 mW      5.2    1.6    58.9 (8 SRAMs)      71.0 mW    44.0 mW
+``ragged_transposer`` 1.7 mW      8.1    1.3    567.7 (8 slices)    578.7 mW   363.4 mW
+====================  ==========  =====  =====  ==================  =========  =================
+
+Release 1.1's layouts (run R10) have not been through the power check yet.
 
 Timing
 ------

@@ -119,3 +119,14 @@ did not produce the figure. Each run has a short record in this folder.
      - 0
      - 2,813 top cell area, 558.63 x 287.28 um
      - `release 1.0 <r09_release.rst>`_
+   * - R10
+     - 276453d, ca8fe70
+     - both
+     - trial builds, sign-off slack, electrical and clocks only, flat timing, clock balance
+     - +59.3 slice, +11.2 top, +9.1 flat
+     - 0
+     - +6.3 slice, +2.7 top, +2.7 flat
+     - --
+     - --
+     - slice 126.36 um side, top 555.39 x 281.88 um
+     - `hold recovery trials <r10_hold_recovery.rst>`_
