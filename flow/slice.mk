@@ -119,7 +119,7 @@ $(eval $(call slice_stage,equivalence_netlist,$(SLICE_OUT)/7_detail_place.def,la
 
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-timing slice-cts slice-route \
     slice-final slice-views slice-export slice-equiv slice-early slice-floorplan-check \
-    slice-floorplan-check-bad slice-floorplan-check-final slice-budget-table slice-budget-table-bad slice-image slice-image-routed slice-ci
+    slice-floorplan-check-bad slice-floorplan-check-placed-as-final slice-floorplan-check-final slice-budget-table slice-budget-table-bad slice-image slice-image-routed slice-ci
 
 slice-synth: $(SLICE_NETLIST)
 slice-floorplan: $(SLICE_OUT)/3_power_grid.def
@@ -164,6 +164,17 @@ slice-floorplan-check-bad: $(SLICE_OUT)/7_detail_place.def
 	done
 	grep -E "m6-bands .* signal wires or vias on M6 lie in a band" $(SLICE_OUT)/logs/floorplan_check_bad.log > /dev/null
 	grep -E "keep-outs .* rows shorter than" $(SLICE_OUT)/logs/floorplan_check_bad.log > /dev/null
+	GOOD_DEF=$(SLICE_OUT)/7_detail_place.def BAD_DEF=$(SLICE_OUT)/floorplan_thin.def \
+	    openroad -exit -no_init tests/cases/floorplan_check/thin_core.tcl > $(SLICE_OUT)/logs/floorplan_thin.log 2>&1
+	if CHECK_DEF=$(SLICE_OUT)/floorplan_thin.def CHECK_SETTINGS=$(SLICE_FLOW)/settings.tcl CHECK_STAGE=final \
+	    openroad -exit -no_init checks/floorplan_check.tcl > $(SLICE_OUT)/logs/floorplan_check_thin.log 2>&1; \
+	    then echo "floorplan check passed a final layout with a third of its cells removed"; exit 1; fi
+	grep -E '^FAIL +utilization' $(SLICE_OUT)/logs/floorplan_check_thin.log
+
+# Listed miss, outside CI: the placed slice judged as a final layout was a bad
+# input while repair grew the slice by several points after placement; on the
+# 126.36 um slice it lies within the utilization tolerance, so this case fails.
+slice-floorplan-check-placed-as-final: $(SLICE_OUT)/7_detail_place.def
 	if CHECK_DEF=$(SLICE_OUT)/7_detail_place.def CHECK_SETTINGS=$(SLICE_FLOW)/settings.tcl CHECK_STAGE=final \
 	    openroad -exit -no_init checks/floorplan_check.tcl > $(SLICE_OUT)/logs/floorplan_check_early.log 2>&1; \
 	    then echo "floorplan check passed the placed utilization as final"; exit 1; fi
