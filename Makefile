@@ -45,7 +45,7 @@ CI_STEPS := function-transposer_slice function-ragged_transposer \
     mutants-transposer_slice mutants-ragged_transposer \
     slice-gpl slice-equiv slice-early slice-floorplan-check slice-floorplan-check-bad \
     slice-views top-gpl top-early top-floorplan-check top-floorplan-check-bad pin-placement pin-placement-bad \
-    ir-registration-bad slice-budget-table-bad hold-loss-bad \
+    ir-registration-bad slice-budget-table-bad hold-loss-bad hold-limits-bad \
     checks-slice checks-bad
 
 test:
@@ -88,4 +88,4 @@ FINAL_CHECKS := CHECK_SLICE_DEF=build/transposer_slice/final.def \
 
 signoff: signoff-slice signoff-top
 	$(FINAL_CHECKS) checks/ci.sh checks-slice checks-top checks-bad checks-levels flat-reports checks-levels-bad \
-	    pin-placement pin-placement-bad ir-registration ir-registration-bad hold-classes hold-loss-bad
+	    pin-placement pin-placement-bad ir-registration ir-registration-bad hold-classes hold-limits hold-loss-bad hold-limits-bad

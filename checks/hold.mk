@@ -12,9 +12,25 @@ HOLD_SLICE_RUN ?= build/signoff/full-$(SLICE)
 HOLD_TOP_RUN ?= build/signoff/full-$(TOP)
 hold_run = $(PNR) -exit checks/hold_classes.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 
-.PHONY: hold-classes hold-classes-slice hold-classes-top hold-loss-bad
+.PHONY: hold-classes hold-classes-slice hold-classes-top hold-loss-bad hold-limits hold-limits-bad
 hold-classes: hold-classes-slice hold-classes-top
 	@cat $(HOLD_OUT)/slice/summary.txt $(HOLD_OUT)/top/summary.txt
+
+# hold buffers of the final layouts against the plan's limits (Hold targets)
+HOLD_LIMIT_SLICE := 1500
+HOLD_LIMIT_TOP := 2000
+hold-limits:
+	python3 -B checks/hold_limits.py $(HOLD_OUT)/slice/summary.txt $(HOLD_LIMIT_SLICE)
+	python3 -B checks/hold_limits.py $(HOLD_OUT)/top/summary.txt $(HOLD_LIMIT_TOP)
+
+# a count over the limit, and a summary without its count, must fail
+hold-limits-bad:
+	@mkdir -p $(HOLD_OUT)/bad
+	if python3 -B checks/hold_limits.py tests/cases/hold_loss/summary_over.txt $(HOLD_LIMIT_SLICE) \
+	    > $(HOLD_OUT)/bad/limits_over.log 2>&1; then echo "hold limit check passed 5,681 buffers"; exit 1; fi
+	if python3 -B checks/hold_limits.py tests/cases/hold_loss/summary_no_count.txt $(HOLD_LIMIT_SLICE) \
+	    > $(HOLD_OUT)/bad/limits_no_count.log 2>&1; then echo "hold limit check passed a summary without a count"; exit 1; fi
+	cat $(HOLD_OUT)/bad/limits_over.log $(HOLD_OUT)/bad/limits_no_count.log
 
 # $(call hold_level,LEVEL,ENV,SDC,DB_CTS,DB_GRT,DB_FINAL,RUN)
 define hold_level
