@@ -61,6 +61,17 @@ Budget table          Every slice port group has a budget in      every group   
 Bump registration     The committed feed points are those of the  equal            ``make ir-registration``     the first VDD feed point moved by 5 um
                       assumed registration, before the top's                                                    (``tests/cases/ir_registration``)
                       drop is run with the bumps moved
+Slice floorplan       Square outline; utilization below 52% at    52% +- 1.5 in    ``make                       an SRAM of half 0 turned, an egress pin
+                      placement and within 52% +- 1.5 in the      the final        slice-floorplan-check``,     moved north, an M6 band removed and a
+                      final layout; SRAM orientations, pin        layout           and its ``-final`` twin      signal wire in the next, a 10 um row
+                      channels, halos, tap rows; pin edges and                                                  (``tests/cases/floorplan_check``); a
+                      layers; M6 bands free of signals                                                          third of the cells removed, judged as
+                                                                                                                final: 46.6%
+Hold buffers          Hold buffers in each final layout,          1,500 slice,     ``make hold-classes``,       release 1.0's slice count of 5,681
+                      counted by endpoint class (port, SRAM       2,000 top's      ``make hold-limits``         (``tests/cases/hold_loss``), and a
+                      input, scan link, other register), with     own cells                                     summary without its total
+                      each class's hold slack before repair, on
+                      global routes and at sign-off
 ====================  ==========================================  ===============  ===========================  ==========================================
 
 The port group rows of the flat timing are seen to fail on setup only. No bad

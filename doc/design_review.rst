@@ -200,3 +200,20 @@ Second review
        rebuilt file with its committed copy.
      - sign-off rebuilt check of the slice; ``make pin-placement`` on the
        routed top, with a mirrored and a moved slice as its bad input
+   * - DR-17
+     - medium
+     - Release 1.0 held 5,681 hold buffers in the slice and 6,244 among the
+       top's own cells, about 51,700 in the chip. Every endpoint was padded
+       to 18 ps (slice) or 20 ps (top) over the 8 ps uncertainty, so scan
+       links that met hold unbuffered got a buffer for their last
+       picosecond; the repair after the tree stopped at its buffer limit at
+       both levels; the SRAMs were clocked after the registers that feed
+       them; and the don't-use list barred the kit's hold buffers.
+     - Hold is repaired by endpoint class to targets derived in the plan
+       from the measured losses (plan, Hold targets), only at endpoints that
+       miss; scan chains are ordered after the tree by leaf net; the SRAM
+       clock pins hang one level up the tree; HB1xp67 to HB4xp67 are
+       allowed. The uncertainty, derates and flat hold stay as specified, and
+       the slice side and the top's die follow the smaller cell area.
+     - ``make hold-classes`` and ``make hold-limits`` (1,500 and 2,000),
+       with release 1.0's count as bad input; run R11

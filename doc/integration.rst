@@ -34,12 +34,14 @@ table, are also committed in handoff/, as generated files. The top is built
 against the committed abstract, and the sign-off of each level fails if a
 rebuilt file differs from its committed copy. ``make handoff`` copies the
 built files there after a deliberate change. The abstract was first committed
-at 1bfa41d, from the slice layout of 79867d5, and has not changed since.
+at 1bfa41d, from the slice layout of 79867d5, and changed deliberately at
+ca8fe70 for release 1.1, whose slice is 126.36 um on a side (129.6 um in
+release 1.0); the pin order and the pin pitch did not change.
 
 Outline, pins and layers
 ------------------------
 
-The die is 558.63 x 287.28 um. Signals route on M1 to M7, and M8 and M9 carry
+The die is 555.39 x 281.88 um (558.63 x 287.28 um in release 1.0). Signals route on M1 to M7, and M8 and M9 carry
 only the supply mesh. Ingress ports stand on the north edge above their
 lane's column, egress ports on the south edge below it, the mask stream at the
 west end of the south edge, and the register port, ``clk``, ``rst_n`` and the
@@ -67,32 +69,36 @@ The top's static drop was run at that registration and at the one farthest
 from it, with every bump moved 25 um in x and y, which puts VDD bumps where
 the VSS bumps were (``make ir-registration``). The M8 and M9 straps repeat
 every 5 um for each rail, so every registration on the 50 um grid finds the
-same straps under its pads. Both pass the top's share of 2.5% (run R9):
+same straps under its pads. Both pass the top's share of 2.5% (run R11,
+release 1.1):
 
 ====================================  =====================  =====================
 Registration (first VDD bump)         VDD drop               VSS drop
 ====================================  =====================  =====================
-assumed, 12.5 um, 12.5 um             1.91% (13.4 mV)        2.17% (15.2 mV)
-moved, 37.5 um, 37.5 um               2.11% (14.8 mV)        2.03% (14.2 mV)
+assumed, 12.5 um, 12.5 um             1.98% (13.9 mV)        2.22% (15.5 mV)
+moved, 37.5 um, 37.5 um               2.08% (14.5 mV)        2.07% (14.5 mV)
 ====================================  =====================  =====================
 
-The slice's own drop adds 0.23%, so the sum stays under the 3% per rail of
-the requirements at either registration. The chip's bump map must use a 50 um
+The slice's own drop adds 0.25% (VDD) and 0.24% (VSS), so the sum, at most
+2.46%, stays under the 3% per rail of the requirements at either
+registration. The chip's bump map must use a 50 um
 grid for each rail with the rails 25 um apart; another pitch has not been run.
 
 Power on the workload (the top testbench's sustained run, TT), as sign-off
-forms it (run R9, release 1.0). Sign-off takes each SRAM at its view's power
-on the workload (3.4 mW) plus the 4 mW that the limits add to every instance;
-the last column takes each SRAM at 4 mW alone:
+forms it, for release 1.0 (run R9) and release 1.1 (run R11). Sign-off takes
+each SRAM at its view's power on the workload (3.4 mW) plus the 4 mW that the
+limits add to every instance; the last column takes each SRAM at 4 mW alone
+(the slice's power without its SRAMs, plus 32 mW; the top's own power, plus
+eight slices so taken):
 
-====================  ==========  =====  =====  ==================  =========  =================
-Level                 Registers   Logic  Clock  SRAMs or slices     Total      SRAMs at 4 mW
-====================  ==========  =====  =====  ==================  =========  =================
-``transposer_slice``  5.3 mW      5.2    1.6    58.9 (8 SRAMs)      71.0 mW    44.0 mW
-``ragged_transposer`` 1.7 mW      8.1    1.3    567.7 (8 slices)    578.7 mW   363.4 mW
-====================  ==========  =====  =====  ==================  =========  =================
-
-Release 1.1's layouts (run R10) have not been through the power check yet.
+==========================  =========  =====  =====  ================  ========  =============
+Level, release              Registers  Logic  Clock  SRAMs or slices   Total     SRAMs at 4 mW
+==========================  =========  =====  =====  ================  ========  =============
+``transposer_slice``, 1.0   5.3 mW     5.2    1.6    58.9 (8 SRAMs)    71.0 mW   44.0 mW
+``transposer_slice``, 1.1   5.3 mW     4.0    1.6    58.9 (8 SRAMs)    69.9 mW   42.9 mW
+``ragged_transposer``, 1.0  1.7 mW     8.1    1.3    567.7 (8 slices)  578.7 mW  363.3 mW
+``ragged_transposer``, 1.1  1.7 mW     6.9    1.5    559.0 (8 slices)  569.0 mW  353.6 mW
+==========================  =========  =====  =====  ================  ========  =============
 
 Timing
 ------
@@ -117,24 +123,26 @@ scan, shift mode           4,000 ps     0 ps          5,975 ps     23.3 fF      
 The flat timing of the final layouts gives each group's worst slack on each of
 the eight instances (views/flat/func_budgets_setup_SS.rpt and
 func_budgets_hold_FF.rpt). Every group has positive slack on every instance;
-the worst are listed in the run record of R9.
+the worst are listed in the run record of R11.
 
 Clock insertion delay from the ``clk`` port, without derates, for the chip's
-own balancing (``make clock-balance``, run R9):
+own balancing (``make clock-balance``, run R11):
 
 ======  ======================  ======================  ======================
 Corner  Slice alone             Top's registers         Slices' registers
                                                         at the top
 ======  ======================  ======================  ======================
-SS      211.7 to 247.0 ps       499.5 to 535.3 ps       498.4 to 542.4 ps
-TT      151.7 to 179.6 ps       368.8 to 399.4 ps       367.3 to 417.8 ps
-FF      115.3 to 143.3 ps       294.8 to 322.8 ps       290.2 to 346.4 ps
+SS      177.7 to 220.4 ps       525.1 to 587.1 ps       513.7 to 588.0 ps
+TT      128.5 to 160.8 ps       398.3 to 441.4 ps       387.4 to 450.2 ps
+FF      101.2 to 127.6 ps       322.3 to 359.2 ps       314.4 to 369.8 ps
 ======  ======================  ======================  ======================
 
-The slice figures include its eight SRAM clock pins. The top's tree balances
-each slice's clock pin against the slice's own insertion delay at SS, so that
-the mean arrival at each slice's registers lies +1.0 to +9.7 ps from the
-mean at the top's registers at SS, and -1.8 to +26.4 ps at FF.
+The slice figures include its eight SRAM clock pins, which are clocked one
+level up the slice's tree, 20.0 ps (SS) to 10.7 ps (FF) before its registers.
+The top's tree balances each slice's clock pin at placement to 10 ps after
+the top's registers, so that the mean arrival at each slice's registers lies
+-18.2 to +13.4 ps from the mean at the top's registers at SS, and -11.2 to
++17.9 ps at FF.
 
 Reset and neighbours
 --------------------

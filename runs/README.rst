@@ -130,3 +130,14 @@ did not produce the figure. Each run has a short record in this folder.
      - --
      - slice 126.36 um side, top 555.39 x 281.88 um
      - `hold recovery trials <r10_hold_recovery.rst>`_
+   * - R11
+     - 00b7407, d1f0bf2
+     - both
+     - clean build, whole sign-off, own checks, release
+     - +59.3 slice, +11.2 top, +9.1 flat
+     - 0
+     - +6.3 slice, +2.7 top, +2.7 flat
+     - 0
+     - 0
+     - 2,304 slice and 2,406 top cell area, 126.36 um slice, 555.39 x 281.88 um
+     - `release 1.1 <r11_release.rst>`_
