@@ -88,6 +88,16 @@ one mask. Bit ``16i+j`` of ``mask_data`` is 1 when query row ``16q+i`` and
 key row ``16k+j`` both lie inside the segment, that is, both are below its
 length. A segment of ``T`` tiles gives ``T * T`` masks in each pass.
 
+From release 1.2, BATCH.CAUSAL selects a causal mask for decoder models. With
+CAUSAL = 1, bit ``16i+j`` is 1 when query row ``16q+i`` and key row ``16k+j``
+both lie inside the segment and ``16k+j <= 16q+i``: a pair with ``k < q`` is
+sent as with CAUSAL = 0, the diagonal pair ``k = q`` keeps only the bits with
+``j <= i``, and a pair with ``k > q`` is sent all zero. The number, order,
+tags and credits of the masks do not depend on CAUSAL. With CAUSAL = 0 (its
+reset value) every stream of the block is that of release 1.1, bit for bit.
+CAUSAL is taken for a whole batch: it can only be written while the block is
+idle, so it cannot change while masks of a batch are being sent.
+
 ===========  =========  =================================================
 Bits         Name       Meaning
 ===========  =========  =================================================
@@ -188,7 +198,8 @@ Addresses are byte addresses of 32-bit registers. ``reg_addr[1:0]`` is
 ignored. A read of an address that is not in the map returns zero, and a
 write to it is acknowledged and has no effect. Bits not listed read as zero
 and ignore writes. CONTROL reads as zero, and a write to STATUS has no
-effect. A write to BATCH with either field out of range is refused whole.
+effect. A write to BATCH with either field out of range is refused whole:
+none of its fields, CAUSAL included, changes.
 
 Register map
 ~~~~~~~~~~~~
@@ -201,16 +212,18 @@ Address       Name          Access   Contents
                                      bits [19:16] NUM_SLICES
 ``0x0008``    ERROR         R/W1C    see below
 ``0x000C``    BATCH         R/W      bits [6:0] SEGMENTS (1 to 64),
-                                     bits [13:8] PASSES (1 to 32)
+                                     bits [13:8] PASSES (1 to 32),
+                                     bit 16 CAUSAL (from release 1.2;
+                                     reads as zero before it)
 ``0x0400``    SEGMENT[0]    R/W      bits [11:0] LENGTH (1 to 2,048),
                                      bits [28:12] START (packed offset in tokens)
 ...           ...           ...      ...
 ``0x04FC``    SEGMENT[63]   R/W      as SEGMENT[0]
 ============  ============  =======  ============================================
 
-SEGMENT[i] is at ``0x0400 + 4i``. After reset, BATCH holds one segment and one
-pass, every SEGMENT entry holds LENGTH 1 and START 0, and ERROR and STATUS
-read zero but for STATUS.NUM_SLICES.
+SEGMENT[i] is at ``0x0400 + 4i``. After reset, BATCH holds one segment, one
+pass and CAUSAL = 0, every SEGMENT entry holds LENGTH 1 and START 0, and
+ERROR and STATUS read zero but for STATUS.NUM_SLICES.
 
 ERROR register
 ~~~~~~~~~~~~~~
@@ -262,6 +275,16 @@ MASK_BUSY                                         ERROR.WRITE_REFUSED is set, ``
                                                   usual
 write of SEGMENTS or PASSES outside its range,    refused as above
 or LENGTH of 0 or over 2,048
+write to BATCH that sets or clears CAUSAL while   refused: CAUSAL, SEGMENTS and PASSES keep
+MAPPER_BUSY or MASK_BUSY (release 1.2)            their values, ERROR.WRITE_REFUSED is set,
+                                                  the masks of the running batch keep the
+                                                  CAUSAL value that the batch started with
+write of CAUSAL together with SEGMENTS or         refused whole: CAUSAL keeps its value too
+PASSES outside its range (release 1.2)
+reset while a batch with CAUSAL = 1 runs          CAUSAL returns to 0; the first batch after
+(release 1.2)                                     reset is not causal unless BATCH is written
+read of BATCH in the first cycle after reset      executed normally, returns SEGMENTS 1,
+                                                  PASSES 1, CAUSAL 0
 START while MAPPER_BUSY or MASK_BUSY              refused, ERROR.START_REFUSED is set, the
                                                   running batch is not disturbed
 read of STATUS in the cycle in which a busy bit   the read returns the value before the edge
