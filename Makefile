@@ -19,11 +19,12 @@ include checks/checks.mk
 -include checks/flat.mk
 include checks/pins.mk
 include checks/hold.mk
+include eco/causal_mask/causal.mk
 
 .PHONY: all test signoff signoff-slice signoff-top function-% mutants-% handoff slice-handoff-files \
     top-handoff-files ir-registration ir-registration-bad
 
-all: slice-export slice-handoff-files top-final top-port-table
+all: slice-export slice-handoff-files top-final top-port-table causal-final
 
 # hand-off files committed under handoff/, rewritten from the build
 slice-handoff-files: $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_PIN_TABLE) $(SLICE_BUDGET_TABLE)
@@ -40,9 +41,12 @@ function-%:
 mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(THREADS) --out build/signoff/mutants-$*
 
+# the causal mask configuration reads the patched copy of the RTL and bench
+function-$(CAUSAL) mutants-$(CAUSAL): causal-src
+
 # continuous integration
-CI_STEPS := function-transposer_slice function-ragged_transposer \
-    mutants-transposer_slice mutants-ragged_transposer \
+CI_STEPS := function-transposer_slice function-ragged_transposer function-$(CAUSAL) \
+    mutants-transposer_slice mutants-ragged_transposer mutants-$(CAUSAL) \
     slice-gpl slice-equiv slice-early slice-floorplan-check slice-floorplan-check-bad \
     slice-views top-gpl top-early top-floorplan-check top-floorplan-check-bad pin-placement pin-placement-bad \
     ir-registration-bad slice-budget-table-bad hold-loss-bad hold-limits-bad \
@@ -60,16 +64,18 @@ signoff-top: signoff-slice all top-handoff-files
 
 # the top's static drop with its bump map moved to the registration farthest
 # from the assumed one, 25 um in x and y
-IR_MOVED := build/ir_registration
+IR_MOVED ?= build/ir_registration
 IR_MOVED_SHIFT := 25 25
+IR_CONFIG ?= signoff/$(TOP).toml
+IR_MOVED_RUN ?= build/signoff/ir-moved
 ir_registration = python3 -B checks/ir_registration.py --assumed $(TOP_OUT)/reports/power_sources.toml
 
 ir-registration: $(TOP_OUT)/reports/power_sources.toml $(TOP_OUT)/final.def
 	@mkdir -p $(IR_MOVED)
 	$(TOP_ENV) TOP_BUMP_SHIFT="$(IR_MOVED_SHIFT)" TOP_POWER_SOURCES=$(IR_MOVED)/power_sources.toml \
 	    $(call layout_report,$(TOP_FLOW)/power_sources.tcl,$(IR_MOVED)/power_sources.log)
-	$(ir_registration) --config signoff/$(TOP).toml --moved $(IR_MOVED)/power_sources.toml --out $(IR_MOVED)/$(TOP).toml
-	$(SIGNOFF) run $(IR_MOVED)/$(TOP).toml --only ir -j $(SIGNOFF_JOBS) --out build/signoff/ir-moved
+	$(ir_registration) --config $(IR_CONFIG) --moved $(IR_MOVED)/power_sources.toml --out $(IR_MOVED)/$(notdir $(IR_CONFIG))
+	$(SIGNOFF) run $(IR_MOVED)/$(notdir $(IR_CONFIG)) --only ir -j $(SIGNOFF_JOBS) --out $(IR_MOVED_RUN)
 
 # a configuration whose feed points are not the assumed registration's
 ir-registration-bad: $(TOP_OUT)/reports/power_sources.toml
@@ -86,6 +92,7 @@ FINAL_CHECKS := CHECK_SLICE_DEF=build/transposer_slice/final.def \
     FLAT_SLICE_RUN=build/signoff/full-transposer_slice FLAT_TOP_RUN=build/signoff/full-ragged_transposer \
     PIN_TOP_DEF=build/ragged_transposer/final.def
 
-signoff: signoff-slice signoff-top
+signoff: signoff-slice signoff-top signoff-causal
 	$(FINAL_CHECKS) checks/ci.sh checks-slice checks-top checks-bad checks-levels flat-reports checks-levels-bad \
-	    pin-placement pin-placement-bad ir-registration ir-registration-bad hold-classes hold-limits hold-loss-bad hold-limits-bad
+	    pin-placement pin-placement-bad ir-registration ir-registration-bad hold-classes hold-limits hold-loss-bad hold-limits-bad \
+	    causal-checks
