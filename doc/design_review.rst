@@ -217,3 +217,60 @@ Second review
        the slice side and the top's die follow the smaller cell area.
      - ``make hold-classes`` and ``make hold-limits`` (1,500 and 2,000),
        with release 1.0's count as bad input; run R11
+
+Release 1.2: causal mask ECO
+----------------------------
+
+The plan of the causal mask change (plan, Release 1.2) was reviewed in the
+same way, for operation, limits and mode changes, and the budgets. The causal
+rule held for segments of 1, 16, 17 and 2,048 tokens, for several passes and
+for the last partial tile. Each finding below changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E-1
+     - medium
+     - BATCH.CAUSAL placed with the mask logic at the south end of the west
+       column sat about 100 um from the register port's clock gate in the
+       middle of it. The new sink got about 40 ps more clock, its scan link
+       needed a hold fix of about 48 ps, and 14.5 fF more on the gate's net
+       moved the clock of frozen sinks that had been repaired to a few ps
+       at FF. A clock buffer for the branch would be a tree cell that the
+       frozen table does not list.
+     - The register sits beside BATCH's other flops on their clock leaf net
+       and in the scan chain that passes there, and adds no clock cell. Its
+       output runs south as a data net. Only the compares, the selects and
+       the per-bit gates are placed next to the mask generator. The frozen
+       sinks of that leaf net are timed again at FF.
+     - frozen item clock_tree of the causal configuration (one added sink,
+       no clock cell), its hold at FF, and flat hold at FF; run R12
+   * - E-2
+     - medium
+     - The ECO configuration changed only the synthesized netlist and the
+       bench, so its design sources stayed the RTL of release 1.1. With
+       BATCH = 0x0001_0101 and a 17-token segment, pair q = 0, k = 1 must be
+       all zero, but the 1.1 RTL sets bits 16i, so the bench and the
+       RTL-equivalence check fail, and coverage and mutants judge the old
+       design.
+     - The causal configuration's design sources and bench are the patched
+       copy that make writes (build/causal_mask/src). rtl/ stays as released
+       for the release 1.1 configurations.
+     - bench, coverage, mutants and rtl items of the causal configuration,
+       in CI and in run R12
+   * - E-3
+     - low
+     - SDFHx1 has only QN, so one flop inserted into a chain of N flops
+       makes it N + 1 long with the opposite polarity. A scan shift check
+       that reads the old record sees the bit one clock late and inverted.
+     - The ECO's fill step traces the top's chains in the ECO'd netlist and
+       writes their lengths and polarities (chain 1: 737 flops, inverting),
+       and the scan shift check and the hand-off read that record.
+     - scan shift simulation through every chain of the ECO'd top
+       (``make causal-checks``); run R12

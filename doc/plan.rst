@@ -420,6 +420,59 @@ the top's own logic, and the sizes of the floorplan are derived from these
 counts. Taps, hold buffers at the SRAM inputs, the clock trees and repair add
 to them in the layout.
 
+Release 1.2: causal mask ECO
+----------------------------
+
+Release 1.2 adds BATCH.CAUSAL (interface, Register map and Mask beat) as an
+ECO on the routed top of release 1.1. The slices, their abstract, pin order
+and budgets are not touched, and rtl/, constraints/ and the flow stay as
+released, so make rebuilds the release 1.1 top exactly and starts the ECO
+from it.
+
+In the mask generator, ``key_tile < query_tile`` and ``key_tile <=
+query_tile`` are formed from the walk registers, which have both polarities
+(QN and the inverter behind it). Mask bit ``16i+j`` gets one AND ahead of its
+output register: with the lower select for ``j <= i`` (136 bits) and with the
+upper select for the other 120. The lower select is ``!CAUSAL || k <= q`` and
+the upper ``!CAUSAL || k < q``. BATCH.CAUSAL is a scan flop whose next state
+takes the enable, reset and hold terms from the gate in front of PASSES bit
+1, which also resets to 0, and its read-back joins read data bit 16 through
+BATCH's read select.
+
+=======================================  ============================================  =====
+Cells                                    Derivation                                    Count
+=======================================  ============================================  =====
+mask gates                               one AND2 for each of the 256 bits             256
+select buffers                           ceil(136 / 17) + ceil(120 / 17), BUFx4        16
+selects                                  OR2 of !CAUSAL and each compare               2
+compares                                 2 for bit 0, 4 for each of bits 1 to 6        26
+register                                 flop, next-state gate, two inverters,         5
+                                         read-back gate
+total                                                                                  305
+=======================================  ============================================  =====
+
+The 305 cells stay below the goal of 600, and no clock cell is added: the
+register joins the clock leaf net of BATCH's other flops
+(``clknet_leaf_88_clk``, at x = 4.3 um, y = 126.4 um, in the middle of the
+west column), and the scan chain that passes there, right after PASSES bit 1
+(chain 1 becomes 737 flops long and inverting). Its output runs south to the
+selects as an ordinary data net, since it cannot change during a batch.
+
+The mask gates are placed beside their output registers at the south end of
+the west column (x = 1 to 11 um, y = 5 to 23 um), and the compares and selects
+beside the walk registers (y = 26 to 31 um). In the 10 um bands of the west
+column from y = 0 to 40 um, the routed top of release 1.1 holds 200 um2 of
+filler, and the new cells take 27.5 um2 of it. Legalization with every start
+cell locked moves a new cell at most 2.8 um (run R12).
+
+The longest new path is a walk register to a mask register: clock to output,
+an inverter, the AOI22 of bit 1, six AO21 of the compare, the select, a
+buffer and the mask gate, 11 stages of about 35 ps at SS, or about 500 ps with
+the clock to output and the setup time, against 833 ps less 25 ps of
+uncertainty. The routed ECO reads 594 ps for it, a slack of +178 ps at SS, and
+the path from BATCH.CAUSAL to the mask registers +328 ps (run R12). The worst
+setup and hold of the top stay on the paths of release 1.1.
+
 Verification and sign-off
 -------------------------
 
