@@ -16,8 +16,12 @@
 # Every hold buffer must reach an endpoint and every endpoint must get a class;
 # anything else stops the script with an error.
 #
+# Every file that a reading reads is listed in inputs_TAG.csv, with the
+# global routes that it made and the nets that the SPEF must cover, for
+# checks/hold_inputs.py to digest and check.
+#
 # Environment: HOLD_LEVEL (slice or top), HOLD_DB, HOLD_OUT (folder),
-# HOLD_SDC, HOLD_TIMING, HOLD_PARASITICS, HOLD_STRIP, HOLD_TAG.
+# HOLD_SDC, HOLD_TIMING, HOLD_PARASITICS, HOLD_STRIP, HOLD_TAG, HOLD_THREADS.
 
 proc need {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "hold_classes: $name is not set" }
@@ -36,17 +40,39 @@ set strip [optional HOLD_STRIP 0]
 file mkdir $out
 set out_dir $out
 
+set inputs {}
+proc note_input {role corner value} { lappend ::inputs [list $role $corner $value] }
+proc write_inputs {} {
+    set file [open $::out_dir/inputs_$::tag.csv w]
+    puts $file "role,corner,value"
+    foreach row $::inputs { puts $file [join $row ,] }
+    close $file
+}
+rename read_liberty read_liberty_plain
+proc read_liberty {args} {
+    set index [lsearch -exact $args -corner]
+    note_input liberty [expr {$index >= 0 ? [lindex $args $index+1] : "all"}] [lindex $args end]
+    read_liberty_plain {*}$args
+}
+
+# The settings write the SRAM's corner copies under the level's output
+# folder. Point that at this folder, so that a check never rewrites a file
+# of the layout.
 switch -- $level {
-    slice { source flow/slice/settings.tcl }
-    top { source flow/top/settings.tcl }
+    slice { set ::env(SLICE_OUT) $out_dir; source flow/slice/settings.tcl }
+    top { set ::env(TOP_OUT) $out_dir; source flow/top/settings.tcl }
     default { error "hold_classes: HOLD_LEVEL is slice or top, not $level" }
 }
+set threads [need HOLD_THREADS]
+set_thread_count $threads
+note_input threads "" $threads
 if {$timing} {
     source [file join flow $level corners.tcl]
 } else {
-    foreach file $lef_files { read_lef $file }
+    foreach file $lef_files { read_lef $file; note_input lef "" $file }
 }
 read_db $db_file
+note_input database "" $db_file
 set block [ord::get_db_block]
 set out $out_dir
 
@@ -163,7 +189,7 @@ close $report
 puts "hold buffers ($tag): $total, [format %.1f $total_area] um2"
 foreach class $order { puts [format "  %-9s %6d %8.1f um2" $class [dict get $counts $class] [dict get $area $class]] }
 
-if {!$timing} { exit }
+if {!$timing} { write_inputs; exit }
 
 # hold slack by class
 if {$strip && [llength $hold_insts]} {
@@ -182,6 +208,7 @@ if {$strip && [llength $hold_insts]} {
 }
 set ::clock_tree_built 1
 read_sdc [need HOLD_SDC]
+note_input constraints "" [need HOLD_SDC]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set parasitics [need HOLD_PARASITICS]
@@ -190,13 +217,22 @@ if {$parasitics eq "placement"} {
 } elseif {$parasitics eq "global_route"} {
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-    global_route
+    global_route -guide_file $out/global_route_guides.txt
+    note_input guides "" $out/global_route_guides.txt
     estimate_parasitics -global_routing
 } else {
     foreach {corner file} {ss SS ff FF} {
         if {![file exists $parasitics/$file.spef]} { error "hold_classes: no $parasitics/$file.spef" }
         read_spef -corner $corner $parasitics/$file.spef
+        note_input spef $corner $parasitics/$file.spef
     }
+    # the routed nets, which the SPEF must cover exactly
+    set nets_file [open $out/nets_$tag.txt w]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} { puts $nets_file [$net getName] }
+    }
+    close $nets_file
+    note_input nets "" $out/nets_$tag.txt
 }
 
 # the port budgets pick their reference register when the constraints are read
@@ -243,3 +279,4 @@ foreach corner {ff ss} {
 }
 close $slack_file
 close $summary
+write_inputs
