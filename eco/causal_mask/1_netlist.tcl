@@ -118,3 +118,4 @@ write_names $out/reports/eco_nets.txt [array names ::eco_nets]
 write_names $out/reports/eco_cells.txt [lmap inst $::eco_cells { $inst getName }]
 puts "eco: [llength $::eco_cells] cells added, [llength [array names ::eco_nets]] nets touched"
 write_db $out/1_netlist.odb
+write_def $out/1_netlist.def

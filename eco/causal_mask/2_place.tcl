@@ -69,3 +69,4 @@ puts "eco: [llength $dropped] fillers removed under new cells"
 
 check_placement -verbose
 write_db $out/2_place.odb
+write_def $out/2_place.def

@@ -32,3 +32,4 @@ detailed_route -output_drc $out/reports/3_route_drc.rpt \
     -droute_end_iter $route_iterations -verbose 1
 
 write_db $out/3_route.odb
+write_def $out/3_route.def

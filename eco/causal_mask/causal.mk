@@ -48,27 +48,27 @@ causal-synth: $(CAUSAL_NETLIST)
 
 # ECO steps on the routed top of release 1.1, each from the database of the
 # step before
-CAUSAL_START := $(TOP_OUT)/final.odb
+CAUSAL_START := $(TOP_OUT)/$(TOP_LAST).odb
 CAUSAL_FLOW := eco/causal_mask
 CAUSAL_ENV := $(TOP_ENV) TOP_OUT=$(CAUSAL_OUT) CAUSAL_START=$(CAUSAL_START)
 CAUSAL_COMMON := $(CAUSAL_FLOW)/common.tcl $(TOP_COMMON)
 
 define causal_step
-$(CAUSAL_OUT)/$(1).odb: $(call causal_stamp,$(1))
+$(CAUSAL_OUT)/$(1).odb $(CAUSAL_OUT)/$(1).def &: $(call causal_stamp,$(1))
 	@mkdir -p $(CAUSAL_OUT)/logs $(CAUSAL_OUT)/reports
 	$(CAUSAL_ENV) $$(call layout_stage,$(CAUSAL_FLOW)/$(1).tcl,$(CAUSAL_OUT)/logs/$(1).log)
 
 $(call causal_stamp,$(1)): $(CAUSAL_FLOW)/$(1).tcl $(CAUSAL_COMMON) $(2)
 endef
 
-$(eval $(call causal_step,1_netlist,$(CAUSAL_START)))
-$(eval $(call causal_step,2_place,$(CAUSAL_OUT)/1_netlist.odb))
-$(eval $(call causal_step,3_route,$(CAUSAL_OUT)/2_place.odb))
-$(eval $(call causal_step,4_fill,$(CAUSAL_OUT)/3_route.odb flow/scan_order.tcl))
+$(eval $(call causal_step,1_netlist,$(CAUSAL_START) $(basename $(CAUSAL_START)).def))
+$(eval $(call causal_step,2_place,$(CAUSAL_OUT)/1_netlist.odb $(CAUSAL_OUT)/1_netlist.def))
+$(eval $(call causal_step,3_route,$(CAUSAL_OUT)/2_place.odb $(CAUSAL_OUT)/2_place.def))
+$(eval $(call causal_step,4_fill,$(CAUSAL_OUT)/3_route.odb $(CAUSAL_OUT)/3_route.def flow/scan_order.tcl))
 
 # final database: the last ECO step
 CAUSAL_LAST ?= 4_fill
-$(CAUSAL_OUT)/final.odb $(CAUSAL_OUT)/final.def &: $(CAUSAL_OUT)/$(CAUSAL_LAST).odb
+$(CAUSAL_OUT)/final.odb $(CAUSAL_OUT)/final.def &: $(CAUSAL_OUT)/$(CAUSAL_LAST).odb $(CAUSAL_OUT)/$(CAUSAL_LAST).def
 	cp $(CAUSAL_OUT)/$(CAUSAL_LAST).odb $(CAUSAL_OUT)/final.odb
 	cp $(CAUSAL_OUT)/$(CAUSAL_LAST).def $(CAUSAL_OUT)/final.def
 
@@ -127,9 +127,9 @@ CAUSAL_CHECK_VARS := CHECKS_OUT=build/checks-causal CHECK_RTL=$(CAUSAL_SRC)/rtl 
     FLAT_OUT=build/flat-causal FLAT_SLICE_RUN=build/signoff/full-$(SLICE) FLAT_TOP_RUN=$(CAUSAL_RUN) \
     FLAT_VIEWS=$(CAUSAL_VIEWS)/flat PIN_TOP_DEF=$(CAUSAL_OUT)/final.def \
     IR_CONFIG=signoff/$(CAUSAL).toml IR_MOVED=build/ir_registration-causal IR_MOVED_RUN=build/signoff/ir-moved-causal \
-    HOLD_OUT=build/hold_classes-causal HOLD_TOP_RUN=$(CAUSAL_RUN) HOLD_TOP_FINAL=$(CAUSAL_OUT)/final.odb
+    HOLD_OUT=build/hold_classes-causal
 CAUSAL_CHECKS := checks-top four-state descriptor-latency checks-levels flat-reports pin-placement \
-    ir-registration hold-classes-top hold-limits-top
+    ir-registration hold-classes-causal hold-limits-causal
 
 # variables given on make's command line reach every step that checks/ci.sh runs
 causal-checks:
@@ -138,3 +138,17 @@ causal-checks:
 .PHONY: causal-checks-run
 causal-checks-run:
 	checks/ci.sh $(CAUSAL_CHECKS)
+
+# hold tables of the ECO'd top: before repair and on the global routes of
+# release 1.1, whose stages the ECO continues, and at the ECO's sign-off
+CAUSAL_STEPS := 1_netlist 2_place 3_route 4_fill
+.PHONY: hold-classes-causal hold-limits-causal
+hold-classes-causal:
+	$(call hold_level,top,$(TOP_ENV),$(TOP_SDC),$(TOP_OUT)/10_clock_tree.odb,$(TOP_OUT)/11_global_route.odb,$(CAUSAL_OUT)/final.odb,$(CAUSAL_RUN),\
+	    $(TOP_OUT)/11_global_route.def $(TOP_OUT)/12_detail_route.def $(TOP_OUT)/$(TOP_LAST).def \
+	    $(addprefix $(CAUSAL_OUT)/,$(addsuffix .def,$(CAUSAL_STEPS))))
+	@cat $(HOLD_OUT)/top/summary.txt
+
+hold-limits-causal:
+	$(hold_inputs) current $(HOLD_OUT)/top/summary.txt --final $(CAUSAL_OUT)/final.odb
+	python3 -B checks/hold_limits.py $(HOLD_OUT)/top/summary.txt $(HOLD_LIMIT_TOP)
