@@ -283,8 +283,9 @@ write of CAUSAL together with SEGMENTS or         refused whole: CAUSAL keeps it
 PASSES outside its range (release 1.2)
 reset while a batch with CAUSAL = 1 runs          CAUSAL returns to 0; the first batch after
 (release 1.2)                                     reset is not causal unless BATCH is written
-read of BATCH in the first cycle after reset      executed normally, returns SEGMENTS 1,
-                                                  PASSES 1, CAUSAL 0
+read of BATCH presented in the first cycle after  executed normally (one cycle later, as any
+reset                                             request), returns SEGMENTS 1, PASSES 1,
+                                                  CAUSAL 0
 START while MAPPER_BUSY or MASK_BUSY              refused, ERROR.START_REFUSED is set, the
                                                   running batch is not disturbed
 read of STATUS in the cycle in which a busy bit   the read returns the value before the edge

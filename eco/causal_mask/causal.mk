@@ -7,7 +7,7 @@
 CAUSAL := ragged_transposer_causal
 CAUSAL_OUT := build/causal_mask
 CAUSAL_SRC := $(CAUSAL_OUT)/src
-CAUSAL_PATCHES := $(wildcard eco/causal_mask/rtl.patch eco/causal_mask/model.patch eco/causal_mask/tb.patch)
+CAUSAL_PATCHES := eco/causal_mask/rtl.patch eco/causal_mask/model.patch eco/causal_mask/tb.patch
 CAUSAL_SOURCES := $(sort $(wildcard rtl/*/*.sv model/*.sv tb/*/*.sv))
 
 causal_stamp = $(CAUSAL_OUT)/stamps/$(1).sha256
