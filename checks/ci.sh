@@ -8,24 +8,25 @@ steps=("$@")
 passed=0
 failed=0
 failures=()
-mkdir -p build/ci
+logs=${CI_LOG_DIR:-build/ci}
+mkdir -p "$logs"
 
 for step in "${steps[@]}"; do
     start=$(date +%s)
-    if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
+    if make --no-print-directory "$step" > "$logs/$step.log" 2>&1; then
         result=PASS
         passed=$((passed + 1))
     else
         result=FAIL
         failed=$((failed + 1))
         failures+=("$step")
-        tail -30 "build/ci/$step.log"
+        tail -30 "$logs/$step.log"
     fi
     echo "$result $step ($(( $(date +%s) - start )) s)"
 done
 
 for step in "${failures[@]}"; do
-    echo "failed step: $step (log build/ci/$step.log)"
+    echo "failed step: $step (log $logs/$step.log)"
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1403,3 +1403,15 @@ start = "build/ragged_transposer/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_status.causal$_DFFE_PP_"]
 reason = "BATCH.CAUSAL is the one register that the ECO adds, a sink on the clock leaf of BATCH's other flops with no clock cell added; fillers that a new cell covers are removed and fill is placed again in the sites it leaves"
+
+# the ECO's own bound on its size
+[[goal]]
+figure = "cells_added"
+max = 600
+
+# the causal rule of the patch with the diagonal bits of the diagonal pair
+# left out must fail the bench
+[[fault]]
+patch = "tests/cases/causal/diagonal_dropped.patch"
+build = "make causal-src"
+fails = "bench"

@@ -137,7 +137,7 @@ causal-checks:
 
 .PHONY: causal-checks-run
 causal-checks-run:
-	checks/ci.sh $(CAUSAL_CHECKS)
+	CI_LOG_DIR=build/ci-causal checks/ci.sh $(CAUSAL_CHECKS)
 
 # hold tables of the ECO'd top: before repair and on the global routes of
 # release 1.1, whose stages the ECO continues, and at the ECO's sign-off
