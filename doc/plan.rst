@@ -252,6 +252,15 @@ top outputs from the top's own registers    21 ps   largest loss of a top port p
                                                     timing 4.1 ps below the top alone (R10)
 ==========================================  ======  ====================================================
 
+The 16.1 ps loss of a top port path was read in R10 on an earlier trial
+layout of the top: its global routes and its sign-off parasitics both came from
+that layout, while the hold buffer counts of the same record came from the
+final one. On the released layout the top's port paths gain at least 2.3 ps
+from global routes to sign-off (R11; traced in R12). The 21 ps target stays,
+so the top's outputs keep that much more margin than the loss asks. The
+tables now list every file they read with its SHA-256 and stop unless all of
+them come from the present final layout and its own sign-off run.
+
 The loss is the hold slack that routing, fill and extraction take from a path
 between the global routes and sign-off, read on the same netlist by ``make
 hold-classes`` for endpoints within 25 ps of the targets. Flat timing read hold

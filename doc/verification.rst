@@ -340,6 +340,85 @@ Not covered
 * Resets shorter than the specified 4 cycles, and the values of
   ``egress_data``, ``mask_data`` and ``mask_tag`` while their valid is low.
 
+Release 1.2: causal mask
+------------------------
+
+The causal configuration (``signoff/ragged_transposer_causal.toml``) runs
+the top bench on the patched copy that ``make causal-src`` writes from the
+three patches in ``eco/causal_mask``. The model patch gives the model
+BATCH.CAUSAL (reset value, read-back, kept on a refused write) and the causal
+rule, taken for each batch at START. The bench patch leaves the seven runs
+of release 1.1 unchanged, and all of them pass on the patched design, and adds
+a check and four runs. The check counts the 1 bits of every segment's masks
+in each pass and compares the total with ``L * L``, or ``L (L + 1) / 2`` with
+CAUSAL set, which rests on the rule alone and not on the model.
+
+=======================  ============================================  ==========================
+Run                      Drives and checks                             Covers
+=======================  ============================================  ==========================
+``+test=causal_pairs``   segments of 1, 15, 16, 17, 2,048, 31, 32      causal rule, every tile
+                         and 33 tokens in one table, one pass, first   pair, E-2
+                         with CAUSAL 1, then with CAUSAL 0, every
+                         mask's data and tag against the model
+``+test=causal_random``  six segments of 1 to 512 tokens, 3 passes,    throughput with CAUSAL 1
+                         CAUSAL 1, every stream valid, prints
+                         ``FIGURE causal_beats_per_cycle`` and
+                         ``FIGURE causal_mask_idle_cycles``, then a
+                         short batch of 2 to 5 passes with gaps and
+                         credit stalls
+``+test=causal_refused`` read-back of BATCH with CAUSAL set and        ordering rules of BATCH
+                         cleared (bits 7, 14, 15 and 17 to 31          and CAUSAL
+                         ignored), writes that flip CAUSAL while
+                         both walkers, the mapper alone and the
+                         mask generator alone are busy (refused,
+                         WRITE_REFUSED set, the running batch keeps
+                         its value, a START without a new write
+                         keeps it too), and CAUSAL with SEGMENTS 0,
+                         65, 127 or PASSES 0, 33, 63 (refused whole)
+``+test=causal_reset``   reset during a causal batch with both         reset of CAUSAL
+                         walkers busy and with the mask generator
+                         alone busy, a BATCH read presented in the
+                         first cycle after reset (``0x0000_0101``),
+                         the next batch not causal, then a causal
+                         batch again
+=======================  ============================================  ==========================
+
+The eleven runs take 2.3 s together on the RTL (the four new ones 0.8 s).
+Line and branch coverage of the patched design is 495 of 495 and 161 of
+161. The default mutant draw catches 30 of 30 and 19 of 20 in control logic,
+the survivor being the slice's ``~closed`` mutant above. Because that draw
+reached the new logic only once, 16 more draws (seeds 2 to 17) were run, and
+every mutant of the new logic that they drew was caught: both compares, the
+lost reset of CAUSAL, and the write-accept terms. The four new runs fail at
+once on the RTL of release 1.1. A fault of the configuration, a patch that
+drops the diagonal bits of the diagonal pair, must fail the bench, and does.
+
+The extra draws found mutants of release 1.1 logic that no run catches,
+listed here as weaknesses of the bench. The released bench is locked and was
+not changed.
+
+==============================================  ==============================================
+Survivor (extra draw)                           Why no run catches it
+==============================================  ==============================================
+LENGTH's upper bound stuck open                 the ``registers`` run writes a valid 2,048 to
+(``length_valid`` stuck at 1)                   the same entry before it reads back, so a
+                                                wrongly accepted write is never seen
+SEGMENT refusal flag (``!segment_accept``       refused SEGMENT writes always come with a
+stuck at 0)                                     refused BATCH write before ERROR is read
+reset values of the mask generator's walk       they show only on ``mask_data`` and
+registers                                       ``mask_tag`` while ``mask_valid`` is low,
+                                                which the specification leaves open
+``table_gap_check`` bit 15, CLOSE on slot 15,   not reached by the runs of the draws; not
+row table and read rotator enables, a           analysed further
+descriptor credit limit, a segment table
+enable, a clock gate's clock pin
+==============================================  ==============================================
+
+The scan shift simulation, the four-state simulation, the descriptor latency
+and the other own checks run on the ECO'd top with ``make causal-checks``,
+which points the top's check targets at the ECO's layout, its scan chain
+record (chain 1: 737 flops, inverting) and the patched RTL (E-3).
+
 Running the benches
 -------------------
 

@@ -15,7 +15,8 @@ the slice and at the top's scan links, but at the top's port paths R10 read a
 loss of up to 16.1 ps and R11 a gain of at least 2.3 ps, and at its other
 registers 6.3 against 2.3 ps. The final DEF of each level is bit for bit
 that of the R10 trial build, so the difference lies in what the R10 tables
-were read against; it was not traced further.
+were read against. It was traced in R12: the R10 top tables were read on an
+earlier trial layout, whose databases the build folder no longer held.
 
 ::
 
