@@ -162,6 +162,34 @@ top's own four chains of 736 flops. Shift at 100 MHz with ``scan_en`` high.
 The chain lengths and polarities are written by the stitching stage of each
 level into its reports.
 
+Release 1.2: causal mask
+------------------------
+
+Release 1.2 is the hand-off. Its top is the routed top of release 1.1 with
+the causal mask change made as an ECO (plan, Release 1.2), built by ``make``
+into build/causal_mask/: final.gds, and in views/ the abstract, the netlist,
+the SDC, and Liberty and SPEF at SS, TT and FF, written by the same scripts
+as the top's views. The slices are those of release 1.1, unchanged.
+
+For the integrator, one register bit and the mask content change:
+
+- BATCH bit 16, CAUSAL, reads and writes as the interface specification
+  gives it, and is 0 after reset. Software that never sets it sees release
+  1.1 on every stream, bit for bit.
+- With CAUSAL = 1 the masks follow the causal rule. Their number, order,
+  tags and credits do not change.
+- The top's own scan chain on ``scan_in[33]`` to ``scan_out[33]`` is one flop
+  longer, 737 flops, and inverting. Test patterns must be made from the ECO's
+  chain record (build/causal_mask/reports/scan_chains.txt), which the scan
+  shift check reads.
+
+Nothing else moves: ports, pins, pin order and outline are those of release
+1.1 (the frozen check of the causal configuration compares them, and the
+committed port table is checked against the ECO's own), and so are the
+slice's abstract, pin table and budgets, the port budgets of the top, the
+bump registrations and the clock tree, which gains one sink and no clock
+cell. Timing, power and drop stay within rounding of release 1.1 (run R13).
+
 Estimates
 ---------
 

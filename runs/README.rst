@@ -141,3 +141,14 @@ did not produce the figure. Each run has a short record in this folder.
      - 0
      - 2,304 slice and 2,406 top cell area, 126.36 um slice, 555.39 x 281.88 um
      - `release 1.1 <r11_release.rst>`_
+   * - R12
+     - b0671b4 to d33c305
+     - top, causal ECO
+     - ECO steps on the R11 build, sign-off by groups, own checks, trace of the R10 hold tables
+     - +11.1 top, +9.8 flat
+     - 0
+     - +2.9 top, +2.9 flat
+     - 0
+     - 0
+     - 305 cells added, 2,434 top cell area
+     - `causal mask ECO trial <r12_causal_eco.rst>`_
