@@ -86,11 +86,13 @@ CAUSAL_VIEW_FILES := $(addprefix $(CAUSAL_VIEWS)/$(TOP),.lef .v .sdc) \
     $(foreach corner,$(TOP_VIEW_CORNERS),$(CAUSAL_VIEWS)/$(TOP)_$(corner).lib $(CAUSAL_VIEWS)/$(TOP)_$(corner).spef)
 
 $(CAUSAL_VIEWS)/$(TOP).lef $(CAUSAL_VIEWS)/$(TOP).v $(CAUSAL_VIEWS)/$(TOP).sdc &: $(call causal_stamp,views)
+	@mkdir -p $(CAUSAL_OUT)/logs
 	$(CAUSAL_ENV) $(call layout_stage,$(TOP_FLOW)/views.tcl,$(CAUSAL_OUT)/logs/views.log)
 
 $(call causal_stamp,views): $(TOP_FLOW)/views.tcl $(TOP_COMMON) $(CAUSAL_OUT)/final.def $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS)
 
 $(CAUSAL_VIEWS)/$(TOP)_%.lib $(CAUSAL_VIEWS)/$(TOP)_%.spef: $(call causal_stamp,view_corner) $(CAUSAL_OUT)/final.def
+	@mkdir -p $(CAUSAL_OUT)/logs
 	VIEW_CORNER=$* $(CAUSAL_ENV) TOP_SDC=$(TOP_VIEW_SDC) \
 	    $(call layout_stage,$(TOP_FLOW)/view_corner.tcl,$(CAUSAL_OUT)/logs/views_$*.log)
 
@@ -98,9 +100,11 @@ $(call causal_stamp,view_corner): $(TOP_FLOW)/view_corner.tcl $(TOP_COMMON) $(CA
     $(TOP_VIEW_SDC) $(TOP_CONSTRAINTS) $(TOP_SLICE_CORNERS)
 
 $(CAUSAL_VIEWS)/$(TOP)_ports.csv: $(CAUSAL_OUT)/final.def $(TOP_FLOW)/port_table.py
+	@mkdir -p $(@D)
 	python3 -B $(TOP_FLOW)/port_table.py $< $@
 
 $(CAUSAL_OUT)/reports/routed_%.txt: $(call causal_stamp,routed_%)
+	@mkdir -p $(CAUSAL_OUT)/logs
 	$(CAUSAL_ENV) TOP_SDC=constraints/$(TOP)/$*.sdc TOP_MODE=$* \
 	    $(call layout_report,$(TOP_FLOW)/routed_timing.tcl,$(CAUSAL_OUT)/logs/routed_$*.log)
 
