@@ -156,3 +156,12 @@ hold-classes-causal:
 hold-limits-causal:
 	$(hold_inputs) current $(HOLD_OUT)/top/summary.txt --final $(CAUSAL_OUT)/final.odb
 	python3 -B checks/hold_limits.py $(HOLD_OUT)/top/summary.txt $(HOLD_LIMIT_TOP)
+
+# picture of the ECO's cells at the south end of the west column
+.PHONY: causal-image
+causal-image: $(CAUSAL_OUT)/final.def
+	@mkdir -p $(CAUSAL_OUT)/logs $(CAUSAL_OUT)/reports
+	$(TOP_ENV) TOP_OUT=$(CAUSAL_OUT) TOP_PICTURE_DEF=$< TOP_PICTURE=$(abspath $(CAUSAL_OUT)/reports/eco.png) \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init $(CAUSAL_FLOW)/picture.tcl \
+	    > $(CAUSAL_OUT)/logs/picture.log 2>&1 || { tail -5 $(CAUSAL_OUT)/logs/picture.log; exit 1; }
+	convert $(CAUSAL_OUT)/reports/eco.png -resize 400x -colors 48 doc/images/$(CAUSAL)_eco.png
