@@ -72,7 +72,19 @@ Hold buffers          Hold buffers in each final layout,          1,500 slice,  
                       input, scan link, other register), with     own cells                                     summary without its total
                       each class's hold slack before repair, on
                       global routes and at sign-off
+Hold inputs           Every file that the hold tables read, with  one final        ``make hold-classes``,       a sign-off run of the layout before its
+                      its SHA-256: the readings come from the     layout           ``make hold-limits``         last repair, and a summary of a layout
+                      present final layout through its stamped                                                  rebuilt since (``tests/cases/hold_loss``)
+                      stages from the global routes on, and from
+                      a sign-off run of that layout whose SPEF
+                      covers exactly its routed nets
 ====================  ==========================================  ===============  ===========================  ==========================================
+
+``make causal-checks`` runs the top's checks above (scan shift, ready flop,
+SLVT share, four-state, descriptor latency, flat timing, IR sum, clock
+balance, pin placement, the moved bump registration, hold classes and the
+hold limit) on the ECO'd top of release 1.2, its scan chain record and the
+patched RTL. Their bad inputs are those of the top's checks.
 
 The port group rows of the flat timing are seen to fail on setup only. No bad
 input slows a hold path through a slice pin, so a hold miss there rests on the
