@@ -15,6 +15,24 @@ ragged_transposer,setup_slack_ns,0.011198
 ragged_transposer,synth_cells,7884
 ragged_transposer,timed_endpoints,21946
 ragged_transposer,wire_length_um,535746
+ragged_transposer_causal,bench_beats_per_cycle,0.9776
+ragged_transposer_causal,bench_causal_beats_per_cycle,0.9828
+ragged_transposer_causal,bench_causal_mask_idle_cycles,0
+ragged_transposer_causal,bench_cycles,17614
+ragged_transposer_causal,bench_mask_idle_cycles,0
+ragged_transposer_causal,cell_area_um2,2433.56
+ragged_transposer_causal,core_area_um2,154749
+ragged_transposer_causal,die_area_um2,156553
+ragged_transposer_causal,excepted_endpoints,4
+ragged_transposer_causal,exceptions,4
+ragged_transposer_causal,hold_slack_ns,0.002922
+ragged_transposer_causal,max_delays_ns,10.833
+ragged_transposer_causal,period_ns,0.833
+ragged_transposer_causal,power_mw,569.038
+ragged_transposer_causal,setup_slack_ns,0.01113
+ragged_transposer_causal,synth_cells,7960
+ragged_transposer_causal,timed_endpoints,21950
+ragged_transposer_causal,wire_length_um,536657
 transposer_slice,bench_beats_per_cycle,0.9603
 transposer_slice,bench_cycles,18530
 transposer_slice,cell_area_um2,2303.8
