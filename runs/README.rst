@@ -152,3 +152,14 @@ did not produce the figure. Each run has a short record in this folder.
      - 0
      - 305 cells added, 2,434 top cell area
      - `causal mask ECO trial <r12_causal_eco.rst>`_
+   * - R13
+     - 46f5300, 7714b0f
+     - both, causal ECO
+     - clean build of all three configurations, whole sign-off, own checks on both tops, release
+     - +59.3 slice, +11.1 ECO'd top, +9.8 flat
+     - 0
+     - +6.3 slice, +2.9 ECO'd top, +2.9 flat
+     - 0
+     - 0
+     - 305 cells added, 2,434 top cell area
+     - `release 1.2 <r13_release.rst>`_
