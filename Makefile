@@ -20,8 +20,9 @@ include checks/checks.mk
 include checks/pins.mk
 include checks/hold.mk
 include eco/causal_mask/causal.mk
+include grade_1333/grade.mk
 
-.PHONY: all test signoff signoff-slice signoff-top function-% mutants-% handoff slice-handoff-files \
+.PHONY: all test signoff signoff-slice signoff-top function-% mutants-% handoff handoff-slice handoff-top slice-handoff-files \
     top-handoff-files ir-registration ir-registration-bad
 
 all: slice-export slice-handoff-files top-final top-port-table causal-final
@@ -29,9 +30,16 @@ all: slice-export slice-handoff-files top-final top-port-table causal-final
 # hand-off files committed under handoff/, rewritten from the build
 slice-handoff-files: $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_PIN_TABLE) $(SLICE_BUDGET_TABLE)
 top-handoff-files: $(TOP_PORT_TABLE)
-handoff: slice-handoff-files top-handoff-files
-	cp $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_PIN_TABLE) $(SLICE_BUDGET_TABLE) handoff/$(SLICE)/
-	cp $(TOP_PORT_TABLE) handoff/$(TOP)/
+# A speed grade keeps the pins and ports of release 1.1, so its tables are
+# compared with those, and only its abstract and budgets are its own.
+HANDOFF_SLICE := handoff/$(SLICE)$(if $(SLICE_GRADE),_$(SLICE_GRADE))
+handoff: handoff-slice handoff-top
+handoff-slice: slice-handoff-files
+	@mkdir -p $(HANDOFF_SLICE)
+	cp $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_BUDGET_TABLE) $(HANDOFF_SLICE)/
+	$(if $(SLICE_GRADE),cmp $(SLICE_PIN_TABLE) handoff/$(SLICE)/$(SLICE)_pins.csv,cp $(SLICE_PIN_TABLE) handoff/$(SLICE)/)
+handoff-top: top-handoff-files
+	$(if $(TOP_GRADE),cmp $(TOP_PORT_TABLE) handoff/$(TOP)/$(TOP)_ports.csv,cp $(TOP_PORT_TABLE) handoff/$(TOP)/)
 
 # function checks of one level: specification lock, design file, testbench,
 # and coverage from RTL freeze on
@@ -43,6 +51,7 @@ mutants-%:
 
 # the causal mask configuration reads the patched copy of the RTL and bench
 function-$(CAUSAL) mutants-$(CAUSAL): causal-src
+function-$(GRADE_TOP) mutants-$(GRADE_TOP): grade-src
 
 # continuous integration
 CI_STEPS := function-transposer_slice function-ragged_transposer function-$(CAUSAL) \
@@ -50,7 +59,9 @@ CI_STEPS := function-transposer_slice function-ragged_transposer function-$(CAUS
     slice-gpl slice-equiv slice-early slice-floorplan-check slice-floorplan-check-bad \
     slice-views top-gpl top-early top-floorplan-check top-floorplan-check-bad pin-placement pin-placement-bad \
     ir-registration-bad slice-budget-table-bad hold-loss-bad hold-limits-bad \
-    checks-slice checks-bad
+    checks-slice checks-bad \
+    function-$(GRADE_SLICE) function-$(GRADE_TOP) grade-slice-gpl grade-slice-equiv grade-slice-early \
+    grade-slice-floorplan-check ir-margin-bad
 
 test:
 	checks/ci.sh $(CI_STEPS)

@@ -36,7 +36,7 @@ checks-levels-bad: flat-timing-bad ir-sum-bad clock-balance-bad
 flat_session = mkdir -p $(5); FLAT_SCOPE=$(2) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_OUT=$(5) \
     FLAT_SCRIPT=checks/$(1).tcl FLAT_TARGET=$@ \
     FLAT_LIBS="$(call flat_libs,$(4))" \
-    FLAT_SDC=constraints/$(if $(filter flat,$(2)),ragged_transposer,transposer_slice)/$(3).sdc \
+    FLAT_SDC=$(if $(filter flat,$(2)),$(call top_sdc,$(3)),$(call slice_sdc,$(3))) \
     FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(8) \
     FLAT_TOP_NETLIST=$(6) FLAT_TOP_SPEF=$(7) FLAT_ALONE=$(dir $(5))$(3)_$(4)_alone/summary.txt \
     FLAT_BALANCE_LIMIT=$(BALANCE_SLICE_LIMIT_PS) \
@@ -135,6 +135,22 @@ ir-sum:
 # the top's drop estimated on its placed grid
 ir-sum-estimate:
 	$(call ir_sum,$(FLAT_SLICE_RUN)/report.json) --top-estimate $(IR_TOP_ESTIMATE)
+
+# the top's own drop at least IR_TOP_MARGIN below its share, at the assumed
+# bump registration (the top's sign-off run) and at the moved one
+IR_TOP_MARGIN ?= 0.1
+.PHONY: ir-margin ir-margin-bad
+ir-margin:
+	$(call ir_sum,$(FLAT_SLICE_RUN)/report.json) --top-report $(FLAT_TOP_RUN)/report.json --top-margin $(IR_TOP_MARGIN)
+	$(call ir_sum,$(FLAT_SLICE_RUN)/report.json) --top-report $(IR_MOVED_RUN)/report.json --top-margin $(IR_TOP_MARGIN)
+
+# a top 0.05% under its share, whose sum with the slice stays within 3%
+ir-margin-bad:
+	@mkdir -p $(FLAT_BAD)
+	if $(call ir_sum,tests/cases/ir_sum/slice_report.json) --top-estimate tests/cases/ir_sum/top_thin_estimate.txt \
+	    --top-margin $(IR_TOP_MARGIN) > $(FLAT_BAD)/ir_margin.log 2>&1; then echo "IR margin check passed a thin margin"; exit 1; fi
+	grep -E '^IR sum.*PASS' $(FLAT_BAD)/ir_margin.log
+	grep -E '^IR margin.*FAIL' $(FLAT_BAD)/ir_margin.log
 
 ir-sum-bad:
 	@mkdir -p $(FLAT_BAD)

@@ -79,6 +79,7 @@ def main():
     parser.add_argument("--slice-limits", required=True)
     parser.add_argument("--top-limits", required=True)
     parser.add_argument("--limit", type=float, required=True, help="percent")
+    parser.add_argument("--top-margin", type=float, help="percent the top must keep below its share")
     arguments = parser.parse_args()
 
     try:
@@ -124,6 +125,14 @@ def main():
     verdict = "PASS" if total <= arguments.limit else "FAIL"
     estimate = ", estimate" if top_note.startswith("estimate") else ""
     print(f"IR sum: {total:.2f} % on {name} (slice plus top{estimate}), limit {arguments.limit:g} %, {verdict}")
+    if arguments.top_margin is not None:
+        bound = top_share - arguments.top_margin
+        rail, value = max(((name, top_rails[name][0]) for name in names), key=lambda item: item[1])
+        margin = "PASS" if value <= bound else "FAIL"
+        print(f"IR margin: top {value:.3f} % on {rail}, at most {bound:g} % ({arguments.top_margin:g} % "
+              f"below its share of {top_share:g} %), {margin}")
+        if margin == "FAIL":
+            verdict = "FAIL"
     return 0 if verdict == "PASS" else 1
 
 

@@ -10,11 +10,21 @@ SLICE_FLOW := flow/slice
 THREADS ?= 8
 
 SLICE_RTL ?= rtl/common/clock_gate.sv rtl/common/sram_256x64.sv $(sort $(wildcard rtl/slice/*.sv))
-SLICE_SDC := constraints/$(SLICE)/func.sdc
-SLICE_CONSTRAINTS := $(sort $(wildcard constraints/$(SLICE)/*.sdc))
+# a speed grade has constraint files of its own (MODE_1333.sdc) and a
+# settings file read after the settings (flow/slice/grade_1333.tcl)
+SLICE_GRADE ?=
+slice_sdc = constraints/$(SLICE)/$(1)$(if $(SLICE_GRADE),_$(SLICE_GRADE)).sdc
+SLICE_SDC := $(call slice_sdc,func)
+SLICE_VIEW_SDC := $(call slice_sdc,views)
+# the released levels leave out every grade's files
+SLICE_GRADED := $(wildcard constraints/$(SLICE)/*_[0-9][0-9][0-9][0-9].sdc)
+SLICE_CONSTRAINTS := $(sort $(if $(SLICE_GRADE),$(wildcard constraints/$(SLICE)/*.sdc),\
+    $(filter-out $(SLICE_GRADED),$(wildcard constraints/$(SLICE)/*.sdc))))
 SLICE_NETLIST := $(SLICE_OUT)/synth/$(SLICE).v
-SLICE_ENV := SLICE_OUT=$(SLICE_OUT) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SDC=$(SLICE_SDC) SLICE_THREADS=$(THREADS)
-SLICE_COMMON := $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/checks.tcl tools/tools.mk tools/layout_stage.tcl
+SLICE_ENV := SLICE_OUT=$(SLICE_OUT) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SDC=$(SLICE_SDC) SLICE_THREADS=$(THREADS) \
+    SLICE_VIEW_SDC=$(SLICE_VIEW_SDC) SLICE_GRADE=$(SLICE_GRADE)
+SLICE_COMMON := $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/checks.tcl tools/tools.mk tools/layout_stage.tcl \
+    $(if $(SLICE_GRADE),$(SLICE_FLOW)/grade_$(SLICE_GRADE).tcl)
 
 slice_stamp = $(SLICE_OUT)/stamps/$(1).sha256
 
@@ -59,7 +69,8 @@ $(SLICE_OUT)/reports/placed_summary.txt: $(call slice_stamp,placed_timing)
 $(call slice_stamp,placed_timing): $(SLICE_FLOW)/placed_timing.tcl $(SLICE_COMMON) $(SLICE_OUT)/7_detail_place.def $(SLICE_CONSTRAINTS)
 
 # clock tree, routing and fill, at the slow and fast corners
-SLICE_TIMED := $(SLICE_CONSTRAINTS) $(SLICE_FLOW)/corners.tcl $(SLICE_FLOW)/reports.tcl flow/scan_order.tcl flow/hold_repair.tcl
+SLICE_TIMED := $(SLICE_CONSTRAINTS) $(SLICE_FLOW)/corners.tcl $(SLICE_FLOW)/reports.tcl flow/scan_order.tcl flow/hold_repair.tcl \
+    flow/early_clock.tcl
 $(eval $(call slice_stage,8_clock_tree,$(SLICE_OUT)/7_detail_place.def $(SLICE_TIMED),layout_stage))
 $(eval $(call slice_stage,9_global_route,$(SLICE_OUT)/8_clock_tree.def $(SLICE_TIMED),layout_stage))
 $(eval $(call slice_stage,10_detail_route,$(SLICE_OUT)/9_global_route.def $(SLICE_TIMED),layout_stage))
@@ -99,10 +110,14 @@ $(call slice_stamp,view_corner): $(SLICE_FLOW)/view_corner.tcl $(SLICE_COMMON) $
 SLICE_BUDGET_TABLE := $(SLICE_VIEWS)/$(SLICE)_budgets.csv
 slice-budget-table: $(SLICE_BUDGET_TABLE)
 
-$(SLICE_BUDGET_TABLE): flow/slice/budget_table.py signoff/$(SLICE).toml signoff/$(SLICE).limits.toml \
-    signoff/ragged_transposer.toml signoff/ragged_transposer.limits.toml $(SLICE_CONSTRAINTS) rtl/slice/$(SLICE).sv
+SLICE_CONFIG := signoff/$(SLICE)$(if $(SLICE_GRADE),_$(SLICE_GRADE)).toml
+SLICE_TOP_CONFIG := signoff/ragged_transposer$(if $(SLICE_GRADE),_$(SLICE_GRADE)).toml
+
+$(SLICE_BUDGET_TABLE): flow/slice/budget_table.py $(SLICE_CONFIG) $(SLICE_TOP_CONFIG) \
+    $(patsubst %.toml,%.limits.toml,$(SLICE_CONFIG) $(SLICE_TOP_CONFIG)) $(SLICE_CONSTRAINTS) rtl/slice/$(SLICE).sv
 	@mkdir -p $(@D)
-	python3 -B flow/slice/budget_table.py --out $@
+	python3 -B flow/slice/budget_table.py --slice-config $(SLICE_CONFIG) --top-config $(SLICE_TOP_CONFIG) \
+	    --func-sdc $(SLICE_SDC) --shift-sdc $(call slice_sdc,shift) --out $@
 
 # a slice configuration without the egress budgets
 SLICE_BUDGET_BAD := build/budget_table_bad
@@ -145,7 +160,8 @@ slice-equiv: $(SLICE_OUT)/equivalence_netlist.def $(SLICE_NETLIST)
 
 # constraints and taps of the placed block
 slice-early: $(SLICE_OUT)/7_detail_place.def
-	signoff run signoff/$(SLICE).toml --early $(SLICE_OUT)/7_detail_place.def --out build/signoff/early-$(SLICE)
+	signoff run $(SLICE_CONFIG) --early $(SLICE_OUT)/7_detail_place.def \
+	    --out build/signoff/early-$(basename $(notdir $(SLICE_CONFIG)))
 
 # floorplan and scan targets of the placed block
 slice-floorplan-check: $(SLICE_OUT)/7_detail_place.def

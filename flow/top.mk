@@ -9,10 +9,17 @@ TOP_FLOW := flow/top
 THREADS ?= 8
 
 TOP_RTL ?= rtl/common/clock_gate.sv rtl/common/reset_synchronizer.sv $(sort $(wildcard rtl/top/*.sv))
-TOP_SDC := constraints/$(TOP)/func.sdc
-# the layout reads every constraint file but that of the timing views
-TOP_VIEW_SDC := constraints/$(TOP)/views.sdc
-TOP_CONSTRAINTS := $(filter-out $(TOP_VIEW_SDC),$(sort $(wildcard constraints/$(TOP)/*.sdc)))
+# a speed grade has constraint files of its own (MODE_1333.sdc) and a
+# settings file read after the settings (flow/top/grade_1333.tcl)
+TOP_GRADE ?=
+top_sdc = constraints/$(TOP)/$(1)$(if $(TOP_GRADE),_$(TOP_GRADE)).sdc
+TOP_SDC := $(call top_sdc,func)
+# the layout reads every constraint file but those of the timing views, and the
+# released top leaves out every grade's files
+TOP_VIEW_SDC := $(call top_sdc,views)
+TOP_GRADED := $(wildcard constraints/$(TOP)/*_[0-9][0-9][0-9][0-9].sdc)
+TOP_CONSTRAINTS := $(filter-out constraints/$(TOP)/views%,$(sort $(if $(TOP_GRADE),$(wildcard constraints/$(TOP)/*.sdc),\
+    $(filter-out $(TOP_GRADED),$(wildcard constraints/$(TOP)/*.sdc)))))
 TOP_NETLIST := $(TOP_OUT)/synth/$(TOP).v
 
 # the slice as the top sees it: its committed abstract and its slow-corner
@@ -26,8 +33,10 @@ TOP_SLICE_CORNERS := $(TOP_SLICE_VIEWS) $(TOP_SLICE_LIB_TT) $(TOP_SLICE_LIB_FF)
 
 TOP_ENV := TOP_OUT=$(TOP_OUT) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_THREADS=$(THREADS) \
     TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) \
-    TOP_SLICE_LIB_TT=$(TOP_SLICE_LIB_TT) TOP_SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) LAYOUT_SETTINGS=tools/top_layout.tcl
-TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/checks.tcl tools/tools.mk tools/layout_stage.tcl tools/top_layout.tcl
+    TOP_SLICE_LIB_TT=$(TOP_SLICE_LIB_TT) TOP_SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) LAYOUT_SETTINGS=tools/top_layout.tcl \
+    TOP_GRADE=$(TOP_GRADE)
+TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/checks.tcl tools/tools.mk tools/layout_stage.tcl tools/top_layout.tcl \
+    $(if $(TOP_GRADE),$(TOP_FLOW)/grade_$(TOP_GRADE).tcl)
 
 top_stamp = $(TOP_OUT)/stamps/$(1).sha256
 
@@ -76,7 +85,7 @@ $(eval $(call top_stage,8_detail_place,$(TOP_OUT)/7_scan_stitch.def $(TOP_FLOW)/
 # clock tree, routing and fill, at the slow and fast corners; the slice's
 # abstract and views are frozen before detailed routing starts
 TOP_TIMED := $(TOP_CONSTRAINTS) $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/reports.tcl $(TOP_FLOW)/nets.tcl $(TOP_SLICE_CORNERS) \
-    flow/scan_order.tcl flow/hold_repair.tcl $(TOP_FLOW)/port_hold.tcl
+    flow/scan_order.tcl flow/hold_repair.tcl flow/early_clock.tcl $(TOP_FLOW)/port_hold.tcl
 $(eval $(call top_stage,10_clock_tree,$(TOP_OUT)/8_detail_place.def $(TOP_TIMED)))
 $(eval $(call top_stage,11_global_route,$(TOP_OUT)/10_clock_tree.def $(TOP_TIMED)))
 $(eval $(call top_stage,12_detail_route,$(TOP_OUT)/11_global_route.def $(TOP_TIMED)))
@@ -130,7 +139,7 @@ $(call top_view_stamp,view_corner): $(TOP_FLOW)/view_corner.tcl $(TOP_COMMON) $(
 # timing of the routed top on extracted wires, at every corner, in each mode
 $(TOP_OUT)/reports/routed_%.txt: $(call top_stamp,routed_%)
 	@mkdir -p $(TOP_OUT)/logs
-	$(TOP_ENV) TOP_SDC=constraints/$(TOP)/$*.sdc TOP_MODE=$* \
+	$(TOP_ENV) TOP_SDC=$(call top_sdc,$*) TOP_MODE=$* \
 	    $(call layout_report,$(TOP_FLOW)/routed_timing.tcl,$(TOP_OUT)/logs/routed_$*.log)
 
 $(call top_stamp,routed_func) $(call top_stamp,routed_shift): \
@@ -139,7 +148,7 @@ $(call top_stamp,routed_func) $(call top_stamp,routed_shift): \
 # placed timing at the slow corner, in each mode
 $(TOP_OUT)/reports/placed_%.txt: $(call top_stamp,9_timing_%)
 	@mkdir -p $(TOP_OUT)/logs
-	$(TOP_ENV) TOP_SDC=constraints/$(TOP)/$*.sdc TOP_MODE=$* \
+	$(TOP_ENV) TOP_SDC=$(call top_sdc,$*) TOP_MODE=$* \
 	    $(call layout_report,$(TOP_FLOW)/9_timing.tcl,$(TOP_OUT)/logs/9_timing_$*.log)
 	@cat $@
 
@@ -181,7 +190,8 @@ top-routed-timing: $(TOP_OUT)/reports/routed_func.txt $(TOP_OUT)/reports/routed_
 
 # constraints and taps of the placed top
 top-early: $(TOP_OUT)/8_detail_place.def
-	signoff run signoff/$(TOP).toml --early $(TOP_OUT)/8_detail_place.def --out build/signoff/early-$(TOP)
+	signoff run signoff/$(TOP)$(if $(TOP_GRADE),_$(TOP_GRADE)).toml --early $(TOP_OUT)/8_detail_place.def \
+	    --out build/signoff/early-$(TOP)$(if $(TOP_GRADE),_$(TOP_GRADE))
 
 # floorplan targets of the placed top
 TOP_CHECK_ENV := $(TOP_ENV) TOP_CHECK_SETTINGS=$(TOP_FLOW)/settings.tcl

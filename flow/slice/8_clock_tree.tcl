@@ -87,6 +87,12 @@ foreach sram $srams {
         [$source_net getName] [expr {double($best) / $dbu}]]
 }
 close $report
+
+# port registers ahead of the mean (settings)
+if {[llength $early_clock_sinks]} {
+    source [file join [file dirname [info script]] .. early_clock.tcl]
+    clock_ahead $early_clock_sinks $reports/early_clock.txt
+}
 global_connect
 detailed_placement
 

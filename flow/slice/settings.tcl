@@ -157,6 +157,8 @@ set clock_max_skew 30
 # drive them (SS), and their inputs, which ask 50 ps of hold, took 1,169 hold
 # buffers in release 1.0; their setup slack at SS is over 300 ps.
 set sram_clock_levels_up 1
+# registers or clock gates clocked one level up the tree (flow/early_clock.tcl)
+set early_clock_sinks {}
 
 # timing repair
 # Hold is repaired at both corners by endpoint class (flow/hold_repair.tcl),
@@ -184,3 +186,7 @@ foreach vt {L R SL} { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75
 
 # hand-off views
 set view_sdc [setting SLICE_VIEW_SDC constraints/$design/views.sdc]
+
+# speed grade: its own settings replace those above
+set grade [setting SLICE_GRADE ""]
+if {$grade ne ""} { source [file join [file dirname [info script]] grade_$grade.tcl] }

@@ -28,6 +28,12 @@ clock_balance $reports/10_clock_tree_built.txt
 # step from placement to sign-off takes from them
 balance_slice_clocks $slow_corner $slice_clock_tolerance $slice_clock_rounds $slice_clock_offset placement
 hold_slice_clocks_high
+
+# port registers ahead of the mean (settings)
+if {[llength $early_clock_sinks]} {
+    source [file join [file dirname [info script]] .. early_clock.tcl]
+    clock_ahead $early_clock_sinks $reports/early_clock.txt
+}
 estimate_parasitics -placement
 clock_balance $reports/10_clock_tree_balanced.txt
 puts [read [set channel [open $reports/10_clock_tree_balanced.txt]]][close $channel]

@@ -175,6 +175,8 @@ set slow_corner ss
 set slice_clock_offset 10.0
 set slice_clock_tolerance 10.0
 set slice_clock_rounds 3
+# registers clocked one level up the tree (flow/early_clock.tcl)
+set early_clock_sinks {}
 
 # timing repair
 set setup_margin 10
@@ -202,3 +204,7 @@ set route_iterations 64
 # fill
 set fill_cells {}
 foreach vt {L R SL} { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+
+# speed grade: its own settings replace those above
+set grade [expr {[info exists env(TOP_GRADE)] ? $env(TOP_GRADE) : ""}]
+if {$grade ne ""} { source [file join [file dirname [info script]] grade_$grade.tcl] }

@@ -1,0 +1,10 @@
+set clock_period 750
+set here [file dirname [info script]]
+
+# Timing views of the slice. The top drives the slice's pins with its own
+# buffers and derates the slice's arcs itself, so neither the driving cell nor
+# the derates enter the views.
+source [file join $here clocks.sdc]
+set_case_analysis 0 [get_ports scan_en]
+source [file join $here ports_1333.sdc]
+source [file join $here scan_func_1333.sdc]

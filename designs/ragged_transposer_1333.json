@@ -1,0 +1,92 @@
+{
+  "top": "ragged_transposer",
+  "files": [
+    "build/ragged_transposer_1333/src/rtl/common/clock_gate.sv",
+    "build/ragged_transposer_1333/src/rtl/common/sram_256x64.sv",
+    "build/ragged_transposer_1333/src/rtl/common/reset_synchronizer.sv",
+    "build/ragged_transposer_1333/src/rtl/slice/bank_address.sv",
+    "build/ragged_transposer_1333/src/rtl/slice/bank_controller.sv",
+    "build/ragged_transposer_1333/src/rtl/slice/descriptor_queue.sv",
+    "build/ragged_transposer_1333/src/rtl/slice/egress_port.sv",
+    "build/ragged_transposer_1333/src/rtl/slice/half_control.sv",
+    "build/ragged_transposer_1333/src/rtl/slice/ingress_aligner.sv",
+    "build/ragged_transposer_1333/src/rtl/slice/ingress_buffer.sv",
+    "build/ragged_transposer_1333/src/rtl/slice/mask_fill.sv",
+    "build/ragged_transposer_1333/src/rtl/slice/read_rotator.sv",
+    "build/ragged_transposer_1333/src/rtl/slice/register_transpose.sv",
+    "build/ragged_transposer_1333/src/rtl/slice/row_table.sv",
+    "build/ragged_transposer_1333/src/rtl/slice/sideband_check.sv",
+    "build/ragged_transposer_1333/src/rtl/slice/slice_banks.sv",
+    "build/ragged_transposer_1333/src/rtl/slice/write_rotator.sv",
+    "build/ragged_transposer_1333/src/rtl/slice/transposer_slice.sv",
+    "build/ragged_transposer_1333/src/rtl/top/descriptor_column.sv",
+    "build/ragged_transposer_1333/src/rtl/top/mask_generator.sv",
+    "build/ragged_transposer_1333/src/rtl/top/register_port.sv",
+    "build/ragged_transposer_1333/src/rtl/top/segment_fetcher.sv",
+    "build/ragged_transposer_1333/src/rtl/top/segment_table.sv",
+    "build/ragged_transposer_1333/src/rtl/top/status_registers.sv",
+    "build/ragged_transposer_1333/src/rtl/top/table_gap_check.sv",
+    "build/ragged_transposer_1333/src/rtl/top/tile_mapper.sv",
+    "build/ragged_transposer_1333/src/rtl/top/ragged_transposer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.75,
+      "target_ns": 0.75
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "ragged_transposer_tb",
+    "files": [
+      "build/ragged_transposer_1333/src/tb/models/fakeram_256x64.sv",
+      "build/ragged_transposer_1333/src/tb/models/ICGx1_ASAP7_75t_R.sv",
+      "build/ragged_transposer_1333/src/model/transposer_model_pkg.sv",
+      "build/ragged_transposer_1333/src/tb/common/transposer_tb_pkg.sv",
+      "build/ragged_transposer_1333/src/tb/top/ragged_transposer_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=shapes",
+      "+test=flow",
+      "+test=registers",
+      "+test=errors",
+      "+test=random",
+      "+test=causal_pairs",
+      "+test=causal_random",
+      "+test=causal_refused",
+      "+test=causal_reset"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/ragged_transposer_1333/src/model/transposer_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "transposer_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top.mk",
+    "sdc": [
+      "constraints/ragged_transposer/func_1333.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_beats_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

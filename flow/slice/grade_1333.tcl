@@ -1,0 +1,8 @@
+# 1.333 GHz speed grade (doc/plan.rst, Release 1.3)
+
+# clock tree
+# The registers that take the ingress, valid and credit pins, and the clock
+# gate of the ingress registers, one level up the tree: at the mean arrival
+# the pins' zero minimum delay took 113 ps of hold buffers at SS on the
+# ingress path of the grade's first tree (S-3).
+set early_clock_sinks {u_ingress.u_input_gate.u_icg u_ingress.input_valid_q* u_egress.credit_q*}
