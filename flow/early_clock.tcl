@@ -3,15 +3,15 @@
 # needs hold buffers for the port's zero minimum delay, and those cost about
 # three times their fast-corner delay at the slow corner.
 #
-# A clock gate's clock pin goes one level up the tree, onto the net that feeds
-# its leaf buffer, which takes that buffer's delay off every register behind
-# it. Registers on a leaf net go in groups: each group gets a buffer of its
+# A clock gate's clock pin goes up the tree by the given number of levels
+# (or to the clock port), which takes those buffers' delay off every register
+# behind it. Registers on a leaf net go in groups: each group gets a buffer of its
 # own, like the leaf buffer's driver, placed at the group's centre and driven
 # from that driver's input, so one level less than the leaf with a light
 # load. Moving the registers onto the upper net itself loaded it with their
 # wires and clocked them later at the fast corner (grade trial). The sign-off
 # configuration lists the registers as offset.
-proc clock_ahead {patterns report_file} {
+proc clock_ahead {patterns gate_levels report_file} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set report [open $report_file w]
@@ -26,7 +26,13 @@ proc clock_ahead {patterns report_file} {
             set net [$pin getNet]
             set driver [clock_driver $net [$inst getName]]
             if {[string match ICG* [[$inst getMaster] getName]]} {
-                set up_net [[$driver findITerm A] getNet]
+                # up the tree by the gate's levels, or to the clock port
+                set up_net $net
+                for {set level 0} {$level < $gate_levels} {incr level} {
+                    set up_driver [$up_net getFirstOutput]
+                    if {$up_driver eq "NULL"} break
+                    set up_net [[[$up_driver getInst] findITerm A] getNet]
+                }
                 $pin disconnect
                 $pin connect $up_net
                 puts $report [format "%-50s gate   %s -> %s" [$inst getName] [$net getName] [$up_net getName]]

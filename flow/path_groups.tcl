@@ -1,7 +1,7 @@
 # Worst setup slack of each path group of a level at the slow corner, for
 # the trial and closure records of a speed grade. GROUP_LEVEL is slice or top,
-# GROUP_DB the database, GROUP_REPORT the table. From the clock tree on the
-# clock is propagated, before it ideal.
+# GROUP_DB the database, GROUP_REPORT the table. From the clock tree on
+# (GROUP_PROPAGATED) the clock is propagated, before it ideal.
 set level $env(GROUP_LEVEL)
 source [file join [file dirname [info script]] $level settings.tcl]
 
@@ -12,8 +12,13 @@ if {$built} { set ::clock_tree_built 1 }
 read_sdc $sdc
 source $platform/setRC.tcl
 if {$built} { set_propagated_clock [all_clocks] }
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-estimate_parasitics -placement
+# parasitics: a sign-off run's extracted SPEF (GROUP_SPEF), else placement estimates
+if {[info exists env(GROUP_SPEF)]} {
+    read_spef $env(GROUP_SPEF)
+} else {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+    estimate_parasitics -placement
+}
 
 proc port_lane {port width} {
     if {![regexp {\[(\d+)\]$} [get_name $port] -> bit]} { return 0 }
