@@ -283,11 +283,12 @@ verdict m6-bands $ok [format "%d bands across the die keep %d of %d M6 tracks (%
 
 # scan: every flop a scan flop, four chains from scan_in to scan_out
 proc chain_next {net} {
-    # the next scan input behind buffers and inverters, else the scan output
+    # the next scan input behind buffers, hold buffers and inverters, else the
+    # scan output
     set flops {}
     set ports {}
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
         set further {}
         foreach net $nets {
             foreach iterm [$net getITerms] {
@@ -295,7 +296,7 @@ proc chain_next {net} {
                 set inst [$iterm getInst]
                 set master [[$inst getMaster] getName]
                 if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { lappend flops $inst }
-                if {[string match BUF* $master] || [string match INV* $master]} {
+                if {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
                     set output [[$inst findITerm Y] getNet]
                     if {$output ne "NULL"} { lappend further $output }
                 }
