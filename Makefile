@@ -25,7 +25,7 @@ include grade_1333/grade.mk
 .PHONY: all test signoff signoff-slice signoff-top function-% mutants-% handoff handoff-slice handoff-top slice-handoff-files \
     top-handoff-files ir-registration ir-registration-bad
 
-all: slice-export slice-handoff-files top-final top-port-table causal-final
+all: slice-export slice-handoff-files top-final top-port-table causal-final grade-all
 
 # hand-off files committed under handoff/, rewritten from the build
 slice-handoff-files: $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_PIN_TABLE) $(SLICE_BUDGET_TABLE)
@@ -103,7 +103,7 @@ FINAL_CHECKS := CHECK_SLICE_DEF=build/transposer_slice/final.def \
     FLAT_SLICE_RUN=build/signoff/full-transposer_slice FLAT_TOP_RUN=build/signoff/full-ragged_transposer \
     PIN_TOP_DEF=build/ragged_transposer/final.def
 
-signoff: signoff-slice signoff-top signoff-causal
+signoff: signoff-slice signoff-top signoff-causal signoff-grade
 	$(FINAL_CHECKS) checks/ci.sh checks-slice checks-top checks-bad checks-levels flat-reports checks-levels-bad \
-	    pin-placement pin-placement-bad ir-registration ir-registration-bad hold-classes hold-limits hold-loss-bad hold-limits-bad \
-	    causal-checks
+	    slice-floorplan-check-final pin-placement pin-placement-bad ir-registration ir-registration-bad \
+	    hold-classes hold-limits hold-loss-bad hold-limits-bad causal-checks grade-checks
