@@ -274,3 +274,82 @@ for the last partial tile. Each finding below changed the plan.
        and the scan shift check and the hand-off read that record.
      - scan shift simulation through every chain of the ECO'd top
        (``make causal-checks``); run R12
+
+Release 1.3: 1.333 GHz speed grade
+----------------------------------
+
+The plan of the speed grade (plan, Release 1.3) was reviewed with the
+requirements and the released plan, for operation, limits, mode changes and
+the budgets. The LPDDR5X-10667 rate per clock, the SRAM's minimum period, the
+causal path at 750 ps, the spare descriptor cycle and the credit loop held.
+Each finding below changed the plan. The grade has no RTL change of its own,
+so the table has no row for one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S-1
+     - high
+     - A draft scaled the outside port budgets with the period (417 to 375
+       ps and so on) while keeping the top's crossing share and the
+       uncertainty in picoseconds. The controllers are across the die, so
+       the outside delay is wire too. With the requirements' 417 ps at 750
+       ps, lane 7 ingress reads 725 - 417 - 354.7 = -46.7 ps, and
+       ``reg_addr[6]`` (+9.8 ps flat at 1.2 GHz) reads about -73 ps. The
+       draft's table hid both.
+     - The grade holds the requirements' budgets in picoseconds (417, 375,
+       333, 333, 458 ps). The trial lists the shortfall per path group. The
+       register port's input registers already sit at its pins, and the time
+       went to two hold buffers (126 ps at SS) for the port's zero minimum
+       delay, so the grade clocks those registers ahead of the mean instead
+       of adding an input stage, and sizes the crossing buffers.
+     - port budgets in the grade top's sign-off (func, SS) and flat timing
+       of lane 7 ingress and the register port; runs R14 and R15
+   * - S-2
+     - medium
+     - The project's own functional outside delay of 200 ps on the scan
+       ports, which run from each slice's west pins to the die's west edge
+       (about 428 um for lane 7), loses the whole 83 ps: lane 7 scan (+21.3
+       ps at 1.2 GHz) reads about -62 ps at 750 ps, and lanes 6, 2, 5 and 3
+       -61 to -48 ps.
+     - The grade derives the functional scan delay again: the chains carry
+       no data in that mode, and the chip's test controller at the west edge
+       holds the inputs and leaves the outputs unread, so the outside takes
+       100 ps each way. The layout stages repair the scan outputs to that
+       budget plus 20 ps.
+     - the grade top's sign-off timing in func mode and flat timing of the
+       scan port group; run R15
+   * - S-3
+     - medium
+     - The plan's 130 ps top share of a crossing port is already exceeded:
+       the released slice uses at most 198.7 ps of its ingress path, so flat
+       lane 7 (+36.3 ps) leaves the top at least 156 ps. Slice budgets of top
+       budget plus 130 ps would be met by the slice alone and missed in flat
+       timing on lanes 4 to 7.
+     - Each share is taken from the crossing measured on the grade's first
+       top placement, with 60 ps for the top's clock. The top's port buffers
+       are sized up (BUFx6f, LVT), the slice drives its outputs with a sharp
+       edge, and the slice's ingress registers sit behind a clock gate one
+       level up the tree, so that their pins need no hold buffers.
+     - slice budgets per port group on every instance in flat timing of the
+       grade; run R15
+   * - S-4
+     - low
+     - The draft's IR fallback "widen or double the M8 and M9 straps" cannot
+       double 1.5 um straps at a 5 um pitch per pair, and editing the shared
+       top settings would break the bit-for-bit rebuild of release 1.2. The
+       extrapolated 2.47% leaves 0.03% against 2.5%.
+     - A setting of the grade only. Widening is not possible either, since
+       1.5 um straps already keep the 1 um spacing of wide metal at that
+       pitch, and 2 um straps at a 6.25 um pitch raised the estimate from
+       2.72 to 3.48%. The worst point lies in the top's rows at the
+       south-west corner, so the grade puts the top's M7 straps every four
+       slots there, as over the slices (estimate 1.41%).
+     - static IR of the grade's top at both bump registrations, and the IR
+       sum with its 0.1% margin check (``make grade-checks``); run R15

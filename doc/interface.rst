@@ -17,7 +17,7 @@ Top-level ports
 ===================  =====  ======================  =====================================
 Port                 Dir    Width                   Function
 ===================  =====  ======================  =====================================
-``clk``              in     1                       clock, 833 ps
+``clk``              in     1                       clock, 833 or 750 ps
 ``rst_n``            in     1                       reset, active low, asynchronous
 ``ingress_valid``    in     ``NUM_SLICES``          beat offered on lane ``l``
 ``ingress_data``     in     256 x ``NUM_SLICES``    16 BF16 elements of one token
@@ -46,6 +46,42 @@ Lane ``l`` uses bits ``[256l+255:256l]`` of ``ingress_data`` and
 the one-bit lane ports. Scan bits ``[4l+3:4l]`` are slice ``l``'s four
 chains, and bits ``[4 NUM_SLICES + 3:4 NUM_SLICES]`` are the chains of the
 top's own logic. ``scan_en`` must be low in functional operation.
+
+Speed grades
+------------
+
+The block is built in two grades with the same function, ports and latencies
+in cycles: 1.2 GHz (release 1.2) and 1.333 GHz (release 1.3). Every input is
+taken with the requirements' outside delay and every output leaves that much
+of the cycle to the outside, in picoseconds in both grades, from the mean
+clock arrival at the block's registers:
+
+=============================================  ==========  ===========  ============
+Ports                                          Outside     1.2 GHz      1.333 GHz
+=============================================  ==========  ===========  ============
+``clk`` period                                             833 ps       750 ps
+``ingress_valid``, ``ingress_data``,           417 ps      391 ps       308 ps
+``ingress_side`` (in)
+``ingress_ready`` (out)                        375 ps      433 ps       350 ps
+``egress_valid``, ``egress_data``,             333 ps      475 ps       392 ps
+``mask_valid``, ``mask_data``, ``mask_tag``
+(out)
+``egress_credit``, ``mask_credit`` (in)        333 ps      475 ps       392 ps
+``reg_req``, ``reg_write``, ``reg_addr``,      458 ps      350 ps       267 ps
+``reg_wdata`` (in); ``reg_ack``,
+``reg_rdata`` (out)
+``scan_in`` (in), ``scan_out`` (out),          200, 100    608 ps       625 ps
+functional mode
+``scan_in``, ``scan_out``, shift mode at       4,000 ps    5,975 ps     5,975 ps
+10 ns
+=============================================  ==========  ===========  ============
+
+The last two columns are the time inside the block, the period less the
+outside delay and 25 ps of setup uncertainty. Each minimum delay is 0. In
+functional mode the chains carry no data, and the chip's test logic beside
+the west edge is taken to hold ``scan_in`` from its own registers: 200 ps
+outside at 1.2 GHz, 100 ps at 1.333 GHz. The hold uncertainty is 8 ps and the
+derates 5% in both grades.
 
 Data formats
 ------------

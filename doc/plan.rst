@@ -356,7 +356,7 @@ vertical channel          138.24 - 126.36                                 11.88 
 row pitch                 floor((126.36 + 12) / 2.16) x 2.16              138.24 um
 middle channel            138.24 - 126.36                                 11.88 um
 west logic column         11 um of rows for about 3,000 flops, and halo   13.2 um
-die width                 13.2 + 3 x 138.24 + 126.36, whole sites, + 1.08 555.39 um
+die width                 13.2 + 3 x 138.24 + 126.36, in sites, + 1.08    555.39 um
 port buffer strips        28 rows north, 32 rows south                    7.56 um, 8.64 um
 die height                8.64 + 138.24 + 126.36 + 7.56 + 1.08            281.88 um
 ========================  ==============================================  ================
@@ -481,6 +481,160 @@ the clock to output and the setup time, against 833 ps less 25 ps of
 uncertainty. The routed ECO reads 594 ps for it, a slack of +178 ps at SS, and
 the path from BATCH.CAUSAL to the mask registers +328 ps (run R12). The worst
 setup and hold of the top stay on the paths of release 1.1.
+
+Release 1.3: a 1.333 GHz speed grade
+------------------------------------
+
+LPDDR5X-10667 systems run the command clock at 1.333 GHz (750 ps) and still
+move 2,048 bits per clock, so the grade keeps release 1.2's function, the
+causal mask included, its slice count, widths, ports and rates per cycle. It
+is a second implementation beside release 1.2, which stays as released: make
+rebuilds the three released configurations bit for bit (final DEFs equal to
+those of R13). The grade's levels are ``transposer_slice_1333`` (module
+``transposer_slice``) and ``ragged_transposer_1333`` (module
+``ragged_transposer``), built into ``build/transposer_slice_1333/`` and
+``build/ragged_transposer_1333/`` by the released stage scripts with the
+grade's constraint files (``constraints/LEVEL/MODE_1333.sdc``) and settings
+(``flow/LEVEL/grade_1333.tcl``). The top is synthesized from the copy of the
+RTL with the causal mask patch, so CAUSAL is ordinary logic there. The grade
+needed no RTL change of its own (below), so its RTL is release 1.2's.
+
+Clocking and budgets
+~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 750 ps in functional mode and 10 ns in shift mode. The setup
+and hold uncertainty (25 ps, 8 ps) and the 5% derates stay in picoseconds,
+since jitter and variation do not shrink with the period. The outside delays
+at the top's ports are wire across the die and the neighbours' own timing, so
+the requirements' port budgets stand in picoseconds until chip integration
+states others (S-1):
+
+===================  =========  =============  =============  ============
+Port                 Budget     Inside, 833    Inside, 750    Difference
+===================  =========  =============  =============  ============
+ingress input        417 ps     391 ps         308 ps         -83 ps
+``ingress_ready``    375 ps     433 ps         350 ps         -83 ps
+egress, mask out     333 ps     475 ps         392 ps         -83 ps
+credit input         333 ps     475 ps         392 ps         -83 ps
+register port        458 ps     350 ps         267 ps         -83 ps
+===================  =========  =============  =============  ============
+
+"Inside" is the period less the budget and the setup uncertainty.
+
+The grade's trial (R14) synthesized and placed both levels at 750 ps with the
+released scripts and settings, and took the top through its clock tree. At
+placement the top met timing (+34.6 ps between its own registers), and the
+slice missed by 22.3 ps between its own registers
+(``input_valid_q`` to the descriptor queue's read select, 13 stages). After
+the top's clock tree the port groups read (SS, placement estimates):
+
+=============================  ==========  ===============================================
+Group                          Slack       Cause
+=============================  ==========  ===============================================
+egress out (north row)         -47.1 ps    the slice's BUFx2 drives 24 fF of top wire with a
+                                           183 ps edge; the top's BUFx4 then takes 120 ps
+``ingress_ready`` (south row)  -37.7 ps    the same on the ready pin
+ingress, lanes 4 to 7          -10 to -29  BUFx4 (RVT) into 24 fF, 71 ps, and the slice's hold
+                                           buffers on its ingress pins (113 ps at SS)
+scan out (func, 200 ps)        -14.1 ps    the route from the slice's west edge to the die's
+                                           west edge, against the project's own 200 ps
+register port in               +8.4 ps     two hold buffers, 126 ps at SS, for the port's
+                                           zero minimum delay at FF
+top register to register       +53.6 ps
+=============================  ==========  ===============================================
+
+The hold buffers are the common cause on the input paths. A register that
+takes a port into D and is clocked at the mean arrival needs about 15 ps of
+hold delay at FF for the port's zero minimum delay, and the kit's hold
+buffers take about three times their FF delay at SS.
+
+Levers, in the order of the requirements:
+
+* Sizing of the crossing buffers: the top's port buffer is ``BUFx6f`` (LVT)
+  in place of ``BUFx4`` (RVT). On the grade's first placement the top's share
+  of the crossings fell from 95 to 59 ps (ingress), 109 to 65 (ready), 121 to
+  69 (egress) and 170 to 66 ps (credit).
+* The slice drives its outputs with an edge of at most 60 ps (``set_max_transition``
+  on its outputs), so that the top's port buffer is not slowed by the route
+  over the other row.
+* Registers that take an input port are clocked ahead of the mean, so that
+  the port's zero minimum delay needs no hold buffers: the slice's ingress
+  clock gate one level up the tree, and its valid and credit registers and the
+  top's register port input registers on a clock buffer of their own, one
+  level above their leaf (``flow/early_clock.tcl``). Sign-off lists them under
+  ``[[timing.offset]]``.
+* SLVT: the repair may use it where a path needs it; no cell is forced.
+* No RTL change. The register port's input registers already sit at the pins
+  (``register_port``: request, write, address and write data are registered
+  there), so an input stage added in front of them would face the same hold
+  buffers; the time came from the clock instead. The descriptor path kept its
+  spare cycle (four of five cycles).
+
+Slice budgets
+~~~~~~~~~~~~~
+
+The top's share of each crossing is taken from the grade's first top
+placement (SS, ideal clock, ``flow/top/crossing_share.tcl``), with 60 ps for
+the top's clock: the slices are clocked 10 ps after the mean of the top's
+registers, and each crossing sees 5% of the top's 400 ps to a slice pin on
+both launch and capture, with 10 ps for routing. The slice keeps the rest
+(S-3):
+
+==================  ===========  =============  ============  ============
+Port                Top budget   Top's share    Slice budget  Slice keeps
+==================  ===========  =============  ============  ============
+ingress input       417 ps       59 + 60 ps     540 ps        185 ps
+``ingress_ready``   375 ps       65 + 60 ps     500 ps        225 ps
+egress output       333 ps       69 + 60 ps     465 ps        260 ps
+``egress_credit``   333 ps       66 + 60 ps     460 ps        265 ps
+descriptor, reset   (inside)     377 + 60 ps    440 ps        285 ps
+credit, error out   (inside)     96 + 60 ps     160 ps        565 ps
+scan (func)         100 ps       240 + 60 ps    400 ps        325 ps
+==================  ===========  =============  ============  ============
+
+The scan route's share is that of the first tree (240 ps), since the
+placement's figure (446 ps) is an unbuffered wire that the repair splits. The
+slice meets these budgets with its ingress registers behind a clock gate one
+level up the tree: at 540 ps its worst ingress path reads +0.5 ps on its own
+(R15), and flat timing checks every instance.
+
+Functional scan delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The chains carry no data in functional mode. There the chip's test controller
+beside the west edge holds ``scan_in`` from its own registers and leaves
+``scan_out`` unread, so the outside gets that controller's share, a register's
+clock-to-output and the wire to the edge: 100 ps each way, in place of 200 ps
+(S-2). The layout stages repair the scan outputs to that budget plus 20 ps, as
+at 1.2 GHz. Shift mode keeps 4,000 ps at 10 ns.
+
+Thresholds, hold, floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flops and clock buffers stay LVT. Synthesis at 750 ps takes SLVT for 5.8% of
+the slice's cells, and the repair adds it only on failing paths, so both
+levels stay well under 28% (``make grade-checks``, SLVT share). Hold targets
+do not depend on the period and stay at 10 ps (scan links), 14 ps (data) and
+21 ps (top outputs); the hold buffers stay under the plan's limits (R15).
+The slice keeps release 1.1's side (126.36 um, 15,967 um2 within 16,800) and
+pin table, and the top its die (555.39 x 281.88 um, 156,553 um2 within
+160,500), two rows of four slices and channels of 11.88 um.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+At 750 ps the switching current rises by 11%. Each SRAM draws 4.45 mW, and a
+slice reads 78.0 mW at sign-off (71.0 at 1.2 GHz); the top's drop estimate
+takes 78.9 mW (the logic of release 1.1 scaled with the clock and the SRAMs
+at 4.45 mW). On the grade's first placement the top's estimate read 2.72% (VSS),
+against the 2.4% that a 0.1% margin on the top's 2.5% share allows. The worst
+point lies in the top's rows at the die's south-west corner, 50 um from the
+nearest VSS bump, where M7 straps stood every ten pin slots. The M8 and M9
+straps cannot be widened at their 5 um pitch (1.5 um straps already keep the
+1 um spacing that wide metal needs), and 2 um straps at 6.25 um read 3.48%,
+with fewer feed points under each pad. The grade therefore puts the top's M7
+straps every four slots in its own rows, as over the slices, which read
+1.41% (S-4). Sign-off and the moved bump registration are in R15.
 
 Verification and sign-off
 -------------------------
