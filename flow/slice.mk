@@ -129,10 +129,24 @@ slice-budget-table-bad:
 	    then echo "budget table written without the egress budgets"; exit 1; fi
 	cat $(SLICE_BUDGET_BAD)/budget_table.log
 
+# worst setup slack of each path group at SS: placed with an ideal clock, and
+# routed on the parasitics of the slice's sign-off run
+GROUPS_SLICE_RUN ?= build/signoff/full-$(basename $(notdir $(SLICE_CONFIG)))
+slice-groups: $(SLICE_OUT)/7_detail_place.def
+	$(SLICE_ENV) GROUP_LEVEL=slice GROUP_DB=$(SLICE_OUT)/7_detail_place.odb GROUP_REPORT=$(SLICE_OUT)/reports/placed_groups.txt \
+	    $(call layout_report,flow/path_groups.tcl,$(SLICE_OUT)/logs/placed_groups.log)
+	@cat $(SLICE_OUT)/reports/placed_groups.txt
+
+slice-groups-routed: $(SLICE_OUT)/final.def
+	$(SLICE_ENV) GROUP_LEVEL=slice GROUP_DB=$(SLICE_OUT)/final.odb GROUP_PROPAGATED=1 \
+	    GROUP_SPEF=$(GROUPS_SLICE_RUN)/parasitics/SS.spef GROUP_REPORT=$(SLICE_OUT)/reports/routed_groups.txt \
+	    $(call layout_report,flow/path_groups.tcl,$(SLICE_OUT)/logs/routed_groups.log)
+	@cat $(SLICE_OUT)/reports/routed_groups.txt
+
 # netlist for the equivalence check, from the detailed placement
 $(eval $(call slice_stage,equivalence_netlist,$(SLICE_OUT)/7_detail_place.def,layout_stage))
 
-.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-timing slice-cts slice-route \
+.PHONY: slice-groups slice-groups-routed slice-synth slice-floorplan slice-gpl slice-place slice-timing slice-cts slice-route \
     slice-final slice-views slice-export slice-equiv slice-early slice-floorplan-check \
     slice-floorplan-check-bad slice-floorplan-check-placed-as-final slice-floorplan-check-final slice-budget-table slice-budget-table-bad slice-image slice-image-routed slice-ci
 

@@ -155,6 +155,30 @@ $(TOP_OUT)/reports/placed_%.txt: $(call top_stamp,9_timing_%)
 $(call top_stamp,9_timing_func) $(call top_stamp,9_timing_shift): \
     $(TOP_FLOW)/9_timing.tcl $(TOP_COMMON) $(TOP_OUT)/8_detail_place.def $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS)
 
+# the top's share of each crossing on the placed top, for the slice budgets
+$(TOP_OUT)/reports/placed_crossing_share.txt: $(call top_stamp,crossing_share)
+	@mkdir -p $(TOP_OUT)/logs
+	$(TOP_ENV) $(call layout_report,$(TOP_FLOW)/crossing_share.tcl,$(TOP_OUT)/logs/crossing_share.log)
+
+$(call top_stamp,crossing_share): $(TOP_FLOW)/crossing_share.tcl $(TOP_COMMON) $(TOP_OUT)/8_detail_place.def \
+    $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS)
+
+# worst setup slack of each path group at SS: placed with an ideal clock, and
+# routed on the parasitics of the top's sign-off run
+GROUPS_TOP_RUN ?= build/signoff/full-$(TOP)$(if $(TOP_GRADE),_$(TOP_GRADE))
+top-groups: $(TOP_OUT)/8_detail_place.def
+	@mkdir -p $(TOP_OUT)/logs
+	$(TOP_ENV) GROUP_LEVEL=top GROUP_DB=$(TOP_OUT)/8_detail_place.odb GROUP_REPORT=$(TOP_OUT)/reports/placed_groups.txt \
+	    $(call layout_report,flow/path_groups.tcl,$(TOP_OUT)/logs/placed_groups.log)
+	@cat $(TOP_OUT)/reports/placed_groups.txt
+
+top-groups-routed: $(TOP_OUT)/final.def
+	@mkdir -p $(TOP_OUT)/logs
+	$(TOP_ENV) GROUP_LEVEL=top GROUP_DB=$(TOP_OUT)/final.odb GROUP_PROPAGATED=1 \
+	    GROUP_SPEF=$(GROUPS_TOP_RUN)/parasitics/SS.spef GROUP_REPORT=$(TOP_OUT)/reports/routed_groups.txt \
+	    $(call layout_report,flow/path_groups.tcl,$(TOP_OUT)/logs/routed_groups.log)
+	@cat $(TOP_OUT)/reports/routed_groups.txt
+
 # feed points of the bumps on the M9 straps, for the IR-drop check
 $(TOP_OUT)/reports/power_sources.toml: $(call top_stamp,power_sources)
 	@mkdir -p $(TOP_OUT)/logs
@@ -171,7 +195,7 @@ $(TOP_OUT)/reports/ir_estimate.txt: $(call top_stamp,ir_estimate)
 $(call top_stamp,ir_estimate): $(TOP_FLOW)/ir_estimate.tcl $(TOP_COMMON) $(TOP_OUT)/8_detail_place.def \
     $(TOP_OUT)/reports/power_sources.toml $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS)
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-timing top-power-sources top-ir \
+.PHONY: top-synth top-floorplan top-gpl top-place top-timing top-power-sources top-ir top-groups top-groups-routed top-crossing-share \
     top-cts top-route top-final top-views top-routed-timing top-image-routed \
     top-early top-floorplan-check top-floorplan-check-bad top-image top-ci
 
@@ -182,6 +206,7 @@ top-place: $(TOP_OUT)/8_detail_place.def
 top-timing: $(TOP_OUT)/reports/placed_func.txt $(TOP_OUT)/reports/placed_shift.txt
 top-power-sources: $(TOP_OUT)/reports/power_sources.toml
 top-ir: $(TOP_OUT)/reports/ir_estimate.txt
+top-crossing-share: $(TOP_OUT)/reports/placed_crossing_share.txt
 top-cts: $(TOP_OUT)/10_clock_tree.def
 top-route: $(TOP_OUT)/12_detail_route.def
 top-final: $(TOP_OUT)/final.def $(TOP_OUT)/final.gds top-views

@@ -4,7 +4,7 @@
 # the slice's pin. The slice's budgets are derived from it (doc/plan.rst).
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $env(SHARE_DB)
+read_db $out/8_detail_place.odb
 foreach file $lib_files { read_liberty $file }
 read_sdc $sdc
 source $platform/setRC.tcl
@@ -35,10 +35,11 @@ set groups {
     "scan input" {scan_in[*]} input scan
     "scan output" {scan_out[*]} output scan
 }
-set scan_budget $env(SHARE_SCAN_BUDGET)
+set scan_budget $scan_output_budget
 
 set slices [get_cells -filter "ref_name == $slice_master" *]
-set table [open $env(SHARE_REPORT) w]
+set report $reports/placed_crossing_share.txt
+set table [open $report w]
 puts $table [format "%-36s %-6s %9s %9s %9s  %s" group dir budget_ps top_ps slice_sees instance]
 foreach {name patterns direction port_budget} $groups {
     if {$port_budget eq "scan"} { set port_budget $scan_budget }
@@ -71,4 +72,4 @@ foreach {name patterns direction port_budget} $groups {
     puts $table [format "%-36s %-6s %9s %9s %9.1f  %s" $name $direction $port_budget $top $worst $where]
 }
 close $table
-puts [read [set channel [open $env(SHARE_REPORT)]]][close $channel]
+puts [read [set channel [open $report]]][close $channel]
