@@ -30,16 +30,18 @@ all: slice-export slice-handoff-files top-final top-port-table causal-final grad
 # hand-off files committed under handoff/, rewritten from the build
 slice-handoff-files: $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_PIN_TABLE) $(SLICE_BUDGET_TABLE)
 top-handoff-files: $(TOP_PORT_TABLE)
-# A speed grade keeps the pins and ports of release 1.1, so its tables are
-# compared with those, and only its abstract and budgets are its own.
+# A speed grade keeps the slice's pins of release 1.1, so its pin table is
+# compared with that one, and its abstract, budgets and top ports are its own.
 HANDOFF_SLICE := handoff/$(SLICE)$(if $(SLICE_GRADE),_$(SLICE_GRADE))
+HANDOFF_TOP := handoff/$(TOP)$(if $(TOP_GRADE),_$(TOP_GRADE))
 handoff: handoff-slice handoff-top
 handoff-slice: slice-handoff-files
 	@mkdir -p $(HANDOFF_SLICE)
 	cp $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_BUDGET_TABLE) $(HANDOFF_SLICE)/
 	$(if $(SLICE_GRADE),cmp $(SLICE_PIN_TABLE) handoff/$(SLICE)/$(SLICE)_pins.csv,cp $(SLICE_PIN_TABLE) handoff/$(SLICE)/)
 handoff-top: top-handoff-files
-	$(if $(TOP_GRADE),cmp $(TOP_PORT_TABLE) handoff/$(TOP)/$(TOP)_ports.csv,cp $(TOP_PORT_TABLE) handoff/$(TOP)/)
+	@mkdir -p $(HANDOFF_TOP)
+	cp $(TOP_PORT_TABLE) $(HANDOFF_TOP)/
 
 # function checks of one level: specification lock, design file, testbench,
 # and coverage from RTL freeze on

@@ -1404,9 +1404,9 @@ load_ff = 5
 name = ["u_register_port.request*", "u_register_port.write$*", "u_register_port.address*", "u_register_port.write_data*"]
 reason = "input registers of the register port, clocked one level up the tree so that the port's zero minimum delay needs no hold buffers at 750 ps (S-1)"
 
-# the grade's ports: the hand-off table of release 1.2's top
+# the hand-off table of the grade top's ports
 [[rebuilt]]
-committed = "handoff/ragged_transposer/ragged_transposer_ports.csv"
+committed = "handoff/ragged_transposer_1333/ragged_transposer_ports.csv"
 built = "build/ragged_transposer_1333/views/ragged_transposer_ports.csv"
 
 # the causal rule of the patch with the diagonal bits of the diagonal pair
