@@ -79,6 +79,24 @@ foreach pin $ends {
 set port_registers [dict keys $port_registers]
 if {![llength $port_registers]} { error "no registers on port paths" }
 
+# registers that the sign-off configurations list as clocked apart on purpose
+# (flat only), judged on their own: they may be early, not late
+set offset_patterns $env(FLAT_OFFSETS)
+if {[string match *UNREADABLE* $offset_patterns]} { error "the offset registers of the sign-off configurations could not be read" }
+set offset_registers {}
+if {$scope eq "flat" && [llength $offset_patterns]} {
+    set judged {}
+    foreach name $port_registers {
+        set cell [regsub {/[^/]+$} $name {}]
+        set listed 0
+        foreach pattern $offset_patterns {
+            if {[string match $pattern $cell]} { set listed 1; break }
+        }
+        if {$listed} { lappend offset_registers $name } else { lappend judged $name }
+    }
+    set port_registers $judged
+}
+
 set summary [open $out/summary.txt w]
 set failures 0
 proc judge {text value limit} {
@@ -135,6 +153,16 @@ if {$scope eq "flat"} {
     }
     judge [format "%s port registers  %d on the top's port paths, worst %s at %+.1f ps from the top registers" \
         $corner [llength $port_registers] $worst_name $worst] $worst $window
+
+    if {[llength $offset_patterns]} {
+        if {![llength $offset_registers]} { error "no port register matches the listed offsets: $offset_patterns" }
+        set offsets [lmap name $offset_registers { expr {[dict get $time_of $name] - $top_mean}}]
+        set latest [tcl::mathfunc::max {*}$offsets]
+        set verdict [expr {$latest <= $window ? "PASS" : "FAIL"}]
+        if {$verdict eq "FAIL"} { incr failures }
+        puts $summary [format "%s offset registers %d listed as clocked ahead, %+.1f to %+.1f ps from the top registers, none later than %s ps, %s" \
+            $corner [llength $offset_registers] [tcl::mathfunc::min {*}$offsets] $latest [ps $window] $verdict]
+    }
 }
 
 # insertion delay by level

@@ -10,6 +10,9 @@ FLAT_TOP_SPEF_DIR ?= $(FLAT_TOP_RUN)/parasitics
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 
+# the registers that the sign-off configurations list as clocked apart
+flat_offsets = $(shell python3 -B checks/offset_registers.py --top $(IR_CONFIG) --slice $(SLICE_CONFIG) || echo UNREADABLE)
+
 # libraries of one corner
 flat_lib_dir := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 flat_libs = $(foreach vt,LVT RVT SLVT,\
@@ -39,7 +42,7 @@ flat_session = mkdir -p $(5); FLAT_SCOPE=$(2) FLAT_MODE=$(3) FLAT_CORNER=$(4) FL
     FLAT_SDC=$(if $(filter flat,$(2)),$(call top_sdc,$(3)),$(call slice_sdc,$(3))) \
     FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(8) \
     FLAT_TOP_NETLIST=$(6) FLAT_TOP_SPEF=$(7) FLAT_ALONE=$(dir $(5))$(3)_$(4)_alone/summary.txt \
-    FLAT_BALANCE_LIMIT=$(BALANCE_SLICE_LIMIT_PS) \
+    FLAT_BALANCE_LIMIT=$(BALANCE_SLICE_LIMIT_PS) FLAT_OFFSETS="$(flat_offsets)" \
     $(call timing_check,checks/$(1).tcl,$(5)/session.log)
 
 # $(call flat_timing,OUT,TOP_NETLIST,TOP_SPEF_FOLDER,SLICE_SPEF_FOLDER)
