@@ -35,6 +35,14 @@ def figures(build, level):
     return report["verdict"], report["figures"]
 
 
+def figures_at(build, run):
+    """The figures of any sign-off run, by its folder under signoff/."""
+    path = Path(build) / "signoff" / run / "report.json"
+    if not path.is_file():
+        fail(f"no report {path}")
+    return json.loads(path.read_text())["figures"]
+
+
 def figure(table, key):
     if key not in table or table[key] is None:
         fail(f"figure {key} missing")
@@ -42,7 +50,10 @@ def figure(table, key):
 
 
 def hold_classes(build, part):
-    path = Path(build) / "hold_classes" / part / "summary.txt"
+    return hold_tables(Path(build) / "hold_classes" / part / "summary.txt")
+
+
+def hold_tables(path):
     if not path.is_file():
         fail(f"no summary {path}")
     sections, name = {}, None
@@ -76,7 +87,10 @@ def buffers(tables):
 
 
 def flat_worst(build, name):
-    path = Path(build) / TOP / "views" / "flat" / f"{name}.rpt"
+    return flat_worst_in(Path(build) / TOP / "views" / "flat" / f"{name}.rpt")
+
+
+def flat_worst_in(path):
     if not path.is_file():
         fail(f"no flat report {path}")
     worst = None
