@@ -353,9 +353,9 @@ a check and four runs. The check counts the 1 bits of every segment's masks
 in each pass and compares the total with ``L * L``, or ``L (L + 1) / 2`` with
 CAUSAL set, which rests on the rule alone and not on the model.
 
-=======================  ============================================  ==========================
+======================== ============================================  ==========================
 Run                      Drives and checks                             Covers
-=======================  ============================================  ==========================
+======================== ============================================  ==========================
 ``+test=causal_pairs``   segments of 1, 15, 16, 17, 2,048, 31, 32      causal rule, every tile
                          and 33 tokens in one table, one pass, first   pair, E-2
                          with CAUSAL 1, then with CAUSAL 0, every
@@ -381,7 +381,7 @@ Run                      Drives and checks                             Covers
                          first cycle after reset (``0x0000_0101``),
                          the next batch not causal, then a causal
                          batch again
-=======================  ============================================  ==========================
+======================== ============================================  ==========================
 
 The eleven runs take 2.3 s together on the RTL (the four new ones 0.8 s).
 Line and branch coverage of the patched design is 495 of 495 and 161 of
@@ -418,6 +418,27 @@ The scan shift simulation, the four-state simulation, the descriptor latency
 and the other own checks run on the ECO'd top with ``make causal-checks``,
 which points the top's check targets at the ECO's layout, its scan chain
 record (chain 1: 737 flops, inverting) and the patched RTL (E-3).
+
+
+1.333 GHz grade
+---------------
+
+The grade runs the locked benches unchanged at 750 ps, since its RTL is
+release 1.2's: ``transposer_slice_1333`` runs the slice bench on rtl/, and
+``ragged_transposer_1333`` the top bench with the causal mask patch on the
+copy that ``make grade-src`` writes (the causal patches, then any patch in
+grade_1333/, of which there is none). The design files set the period to
+0.750 ns, which the benches apply. Rates are counted per cycle, so the
+slice's sustained rate is that of release 1.1, 0.9603 beats per cycle on the
+workload (at least 0.94), and every latency in cycles is unchanged. The
+descriptor latency check runs on the grade's top as on the released ones.
+
+The grade's RTL differs from the causal configuration's in nothing, so its
+coverage and mutant draws are those of the causal configuration: the grade's
+sign-off runs them again and reads the same figures (slice: 237 of 237
+lines, 69 of 69 branches, 29 of 30 mutants caught with 20 of 20 in control
+logic; the top in R15). CI runs the lock, design, bench and coverage checks
+of both grade configurations.
 
 Running the benches
 -------------------
