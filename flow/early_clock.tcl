@@ -5,13 +5,13 @@
 #
 # A clock gate's clock pin goes up the tree by the given number of levels
 # (or to the clock port), which takes those buffers' delay off every register
-# behind it. Registers on a leaf net go in groups: each group gets a buffer of its
-# own, like the leaf buffer's driver, placed at the group's centre and driven
-# from that driver's input, so one level less than the leaf with a light
-# load. Moving the registers onto the upper net itself loaded it with their
-# wires and clocked them later at the fast corner (grade trial). The sign-off
-# configuration lists the registers as offset.
-proc clock_ahead {patterns gate_levels report_file} {
+# behind it. Registers on a leaf net go in groups: each group gets a buffer of
+# its own, like the one that many levels above the leaf, placed at the
+# group's centre and driven from that buffer's input, which takes that many
+# levels off with a light load. Moving the registers onto the upper net itself
+# loaded it with their wires and clocked them later at the fast corner (grade
+# trial). The sign-off configuration lists the registers as offset.
+proc clock_ahead {patterns levels report_file} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set report [open $report_file w]
@@ -28,7 +28,7 @@ proc clock_ahead {patterns gate_levels report_file} {
             if {[string match ICG* [[$inst getMaster] getName]]} {
                 # up the tree by the gate's levels, or to the clock port
                 set up_net $net
-                for {set level 0} {$level < $gate_levels} {incr level} {
+                for {set level 0} {$level < $levels} {incr level} {
                     set up_driver [$up_net getFirstOutput]
                     if {$up_driver eq "NULL"} break
                     set up_net [[[$up_driver getInst] findITerm A] getNet]
@@ -46,8 +46,10 @@ proc clock_ahead {patterns gate_levels report_file} {
     set count 0
     dict for {leaf_name members} $groups {
         set leaf_net [$block findNet $leaf_name]
-        set leaf [clock_driver $leaf_net [[lindex $members 0] getName]]
-        set upper [clock_driver [[$leaf findITerm A] getNet] [$leaf getName]]
+        set upper [clock_driver $leaf_net [[lindex $members 0] getName]]
+        for {set level 0} {$level < $levels} {incr level} {
+            set upper [clock_driver [[$upper findITerm A] getNet] [$upper getName]]
+        }
         set source_net [[$upper findITerm A] getNet]
         set name clkbuf_ahead_$count
         set buffer [odb::dbInst_create $block [$upper getMaster] $name]

@@ -8,8 +8,8 @@
 GRADE := 1333
 GRADE_SLICE := $(SLICE)_$(GRADE)
 GRADE_TOP := $(TOP)_$(GRADE)
-GRADE_SLICE_OUT := build/$(GRADE_SLICE)
-GRADE_TOP_OUT := build/$(GRADE_TOP)
+GRADE_SLICE_OUT ?= build/$(GRADE_SLICE)
+GRADE_TOP_OUT ?= build/$(GRADE_TOP)
 
 # patched copy of rtl/, model/ and tb/: the causal mask, then the grade's own
 # patches

@@ -6,3 +6,7 @@
 # the pins' zero minimum delay took 113 ps of hold buffers at SS on the
 # ingress path of the grade's first tree (S-3).
 set early_clock_sinks {u_ingress.u_input_gate.u_icg u_ingress.input_valid_q* u_egress.credit_q*}
+# Two levels: one level up, the ingress registers were still clocked only
+# 2 ps ahead of the mean at FF, and took three hold buffers, 93 ps at SS, on a
+# path of 185 ps (R15).
+set early_clock_levels 2

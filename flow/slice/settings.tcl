@@ -157,10 +157,10 @@ set clock_max_skew 30
 # drive them (SS), and their inputs, which ask 50 ps of hold, took 1,169 hold
 # buffers in release 1.0; their setup slack at SS is over 300 ps.
 set sram_clock_levels_up 1
-# registers and clock gates clocked ahead of the mean, and the levels that a
-# gate goes up the tree (flow/early_clock.tcl)
+# registers and clock gates clocked ahead of the mean, and the levels of the
+# tree that they skip (flow/early_clock.tcl)
 set early_clock_sinks {}
-set early_clock_gate_levels 1
+set early_clock_levels 1
 
 # timing repair
 # Hold is repaired at both corners by endpoint class (flow/hold_repair.tcl),

@@ -32,7 +32,7 @@ hold_slice_clocks_high
 # port registers ahead of the mean (settings)
 if {[llength $early_clock_sinks]} {
     source [file join [file dirname [info script]] .. early_clock.tcl]
-    clock_ahead $early_clock_sinks $early_clock_gate_levels $reports/early_clock.txt
+    clock_ahead $early_clock_sinks $early_clock_levels $reports/early_clock.txt
 }
 estimate_parasitics -placement
 clock_balance $reports/10_clock_tree_balanced.txt

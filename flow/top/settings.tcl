@@ -175,10 +175,10 @@ set slow_corner ss
 set slice_clock_offset 10.0
 set slice_clock_tolerance 10.0
 set slice_clock_rounds 3
-# registers and clock gates clocked ahead of the mean, and the levels that a
-# gate goes up the tree (flow/early_clock.tcl)
+# registers and clock gates clocked ahead of the mean, and the levels of the
+# tree that they skip (flow/early_clock.tcl)
 set early_clock_sinks {}
-set early_clock_gate_levels 1
+set early_clock_levels 1
 
 # timing repair
 set setup_margin 10
