@@ -40,8 +40,9 @@ if {$stage eq "final"} {
     verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
         [format "%.1f%% in the final layout, target %.1f%% +- %.1f" $utilization $target_utilization $utilization_tolerance]
 } else {
-    verdict utilization [expr {$utilization < $target_utilization}] \
-        [format "%.1f%% at placement, below the final target of %.1f%%" $utilization $target_utilization]
+    verdict utilization [expr {$utilization < $placed_utilization_limit}] \
+        [format "%.1f%% at placement, below %.1f%% (final target %.1f%%)" $utilization $placed_utilization_limit \
+            $target_utilization]
 }
 
 # SRAM array: count, orientation, columns, pin channels

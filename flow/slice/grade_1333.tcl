@@ -10,3 +10,9 @@ set early_clock_sinks {u_ingress.u_input_gate.u_icg u_ingress.input_valid_q* u_e
 # 2 ps ahead of the mean at FF, and took three hold buffers, 93 ps at SS, on a
 # path of 185 ps (R15).
 set early_clock_levels 2
+
+# floorplan
+# The grade keeps release 1.1's side and pin table. Synthesized at 750 ps it
+# places at 52.2%, and the repair adds almost nothing to that (52.2% in the
+# final layout, R15), so the placed check allows the target's tolerance.
+set placed_utilization_limit [expr {$target_utilization + $utilization_tolerance}]

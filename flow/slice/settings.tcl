@@ -70,6 +70,8 @@ set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set target_utilization 52.0
 set utilization_tolerance 1.5
+# the placed slice leaves the repair room to reach the target
+set placed_utilization_limit $target_utilization
 set min_row_length 14.0
 
 # SRAM array
