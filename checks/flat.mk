@@ -11,7 +11,10 @@ FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 
 # the registers that the sign-off configurations list as clocked apart
-flat_offsets = $(shell python3 -B checks/offset_registers.py --top $(IR_CONFIG) --slice $(SLICE_CONFIG) || echo UNREADABLE)
+FLAT_TOP_CONFIG ?= $(or $(IR_CONFIG),signoff/ragged_transposer.toml)
+FLAT_SLICE_CONFIG ?= signoff/transposer_slice$(if $(SLICE_GRADE),_$(SLICE_GRADE)).toml
+FLAT_OFFSETS ?= $(shell python3 -B checks/offset_registers.py --top $(FLAT_TOP_CONFIG) --slice $(FLAT_SLICE_CONFIG) \
+    || echo UNREADABLE)
 
 # libraries of one corner
 flat_lib_dir := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -42,7 +45,7 @@ flat_session = mkdir -p $(5); FLAT_SCOPE=$(2) FLAT_MODE=$(3) FLAT_CORNER=$(4) FL
     FLAT_SDC=$(if $(filter flat,$(2)),$(call top_sdc,$(3)),$(call slice_sdc,$(3))) \
     FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(8) \
     FLAT_TOP_NETLIST=$(6) FLAT_TOP_SPEF=$(7) FLAT_ALONE=$(dir $(5))$(3)_$(4)_alone/summary.txt \
-    FLAT_BALANCE_LIMIT=$(BALANCE_SLICE_LIMIT_PS) FLAT_OFFSETS="$(flat_offsets)" \
+    FLAT_BALANCE_LIMIT=$(BALANCE_SLICE_LIMIT_PS) FLAT_OFFSETS='$(FLAT_OFFSETS)' \
     $(call timing_check,checks/$(1).tcl,$(5)/session.log)
 
 # $(call flat_timing,OUT,TOP_NETLIST,TOP_SPEF_FOLDER,SLICE_SPEF_FOLDER)
@@ -209,3 +212,12 @@ clock-balance-bad:
 	    BALANCE_TOP_SPEF_DIR=$(balance_bad)/spef > $(balance_bad)/clock_balance.log 2>&1; \
 	    then echo "clock balance check passed a slice clocked late"; exit 1; fi
 	grep -E 'lane $(BALANCE_BAD_LANE) .*FAIL' $(balance_bad)/run/summary.txt
+
+# registers listed as clocked ahead that are late: the ingress registers of
+# that slice, clocked late behind four buffers
+.PHONY: clock-balance-offset-bad
+clock-balance-offset-bad: clock-balance-bad
+	if $(flat_make) clock-balance BALANCE_OUT=$(balance_bad)/offset BALANCE_TOP_NETLIST=$(balance_bad)/top.v \
+	    BALANCE_TOP_SPEF_DIR=$(balance_bad)/spef FLAT_OFFSETS='gen_slice?$(BALANCE_BAD_LANE)?.u_slice/u_ingress.input_word_q*' \
+	    > $(balance_bad)/offset.log 2>&1; then echo "clock balance check passed late offset registers"; exit 1; fi
+	grep -E 'offset registers .*FAIL' $(balance_bad)/offset/summary.txt

@@ -73,7 +73,8 @@ hold-classes-slice:
 
 hold-classes-top:
 	$(call hold_level,top,$(TOP_ENV),$(TOP_SDC),$(TOP_OUT)/10_clock_tree.odb,$(TOP_OUT)/11_global_route.odb,$(TOP_OUT)/final.odb,$(HOLD_TOP_RUN),\
-	    $(TOP_OUT)/11_global_route.def $(TOP_OUT)/12_detail_route.def $(TOP_OUT)/$(TOP_LAST).def)
+	    $(TOP_OUT)/11_global_route.def $(TOP_OUT)/12_detail_route.def $(TOP_OUT)/13_fill.def \
+	    $(if $(filter-out 13_fill,$(TOP_LAST)),$(TOP_OUT)/$(TOP_LAST).def))
 
 # a slack table with an unparsed slack must stop the loss table; the inputs'
 # bad cases run first, because the loss table rests on them

@@ -6,12 +6,13 @@
 # A clock gate's clock pin goes up the tree by the given number of levels
 # (or to the clock port), which takes those buffers' delay off every register
 # behind it. Registers on a leaf net go in groups: each group gets a buffer of
-# its own, like the one that many levels above the leaf, placed at the
+# its own (the given master, else one like the buffer that many levels above
+# the leaf), placed at the
 # group's centre and driven from that buffer's input, which takes that many
 # levels off with a light load. Moving the registers onto the upper net itself
 # loaded it with their wires and clocked them later at the fast corner (grade
 # trial). The sign-off configuration lists the registers as offset.
-proc clock_ahead {patterns levels report_file} {
+proc clock_ahead {patterns levels master report_file} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set report [open $report_file w]
@@ -52,7 +53,8 @@ proc clock_ahead {patterns levels report_file} {
         }
         set source_net [[$upper findITerm A] getNet]
         set name clkbuf_ahead_$count
-        set buffer [odb::dbInst_create $block [$upper getMaster] $name]
+        set buffer_master [expr {$master eq "" ? [$upper getMaster] : [[ord::get_db] findMaster $master]}]
+        set buffer [odb::dbInst_create $block $buffer_master $name]
         set net [odb::dbNet_create $block clknet_ahead_$count]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $source_net
@@ -70,7 +72,7 @@ proc clock_ahead {patterns levels report_file} {
         $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
         $buffer setPlacementStatus PLACED
         puts $report [format "%-50s %d registers, %s from %s (was %s)" $name [llength $members] \
-            [[$upper getMaster] getName] [$source_net getName] $leaf_name]
+            [$buffer_master getName] [$source_net getName] $leaf_name]
         incr count
     }
     close $report

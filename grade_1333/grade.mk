@@ -38,7 +38,7 @@ GRADE_SLICE_VIEWS ?= $(GRADE_SLICE_OUT)/views
 
 GRADE_VARS := GRADE_BUILD=1 \
     SLICE_OUT=$(GRADE_SLICE_OUT) SLICE_GRADE=$(GRADE) \
-    TOP_OUT=$(GRADE_TOP_OUT) TOP_GRADE=$(GRADE) \
+    TOP_OUT=$(GRADE_TOP_OUT) TOP_GRADE=$(GRADE) TOP_LAST=14_timing_eco \
     TOP_RTL="$(addprefix $(GRADE_SRC)/,$(TOP_RTL))" \
     TOP_SLICE_LEF=$(GRADE_SLICE_LEF) \
     TOP_SLICE_LIB=$(GRADE_SLICE_VIEWS)/$(SLICE)_ss.lib \
@@ -48,19 +48,21 @@ GRADE_VARS := GRADE_BUILD=1 \
 grade-%: grade-src
 	$(MAKE) --no-print-directory $(GRADE_VARS) $*
 
-# hand-off views and the port table of the grade's top
+# both levels to their hand-off views and the top's port table, in one make
+# of the grade, so that a parallel make never runs two on the same folders
 .PHONY: grade-all
-grade-all: grade-slice-export grade-handoff-slice grade-top-final grade-top-port-table
+grade-all: grade-src
+	$(MAKE) --no-print-directory $(GRADE_VARS) slice-export slice-handoff-files top-final top-port-table
 
 # sign-off of both grade levels, the slice first
 GRADE_SLICE_RUN := build/signoff/full-$(GRADE_SLICE)
 GRADE_TOP_RUN := build/signoff/full-$(GRADE_TOP)
 
 .PHONY: signoff-grade signoff-grade-slice signoff-grade-top grade-checks grade-checks-run
-signoff-grade-slice: grade-slice-export grade-handoff-slice
+signoff-grade-slice: grade-all
 	$(SIGNOFF) run signoff/$(GRADE_SLICE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(GRADE_SLICE_RUN)
 
-signoff-grade-top: signoff-grade-slice grade-all
+signoff-grade-top: signoff-grade-slice
 	$(SIGNOFF) run signoff/$(GRADE_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(GRADE_TOP_RUN)
 
 signoff-grade: signoff-grade-top
@@ -81,7 +83,8 @@ GRADE_CHECK_VARS := CHECKS_OUT=build/checks-$(GRADE) CHECK_RTL=$(GRADE_SRC)/rtl 
     IR_MOVED_RUN=build/signoff/ir-moved-$(GRADE) \
     HOLD_OUT=build/hold_classes-$(GRADE) HOLD_SLICE_RUN=$(GRADE_SLICE_RUN) HOLD_TOP_RUN=$(GRADE_TOP_RUN)
 GRADE_CHECKS := checks-slice checks-top checks-levels flat-reports slice-floorplan-check-final \
-    top-floorplan-check pin-placement ir-registration ir-margin ir-margin-bad hold-classes hold-limits
+    top-floorplan-check pin-placement ir-registration ir-margin ir-margin-bad hold-classes hold-limits \
+    clock-balance-offset-bad
 
 grade-checks: grade-src
 	$(MAKE) --no-print-directory grade-checks-run $(GRADE_VARS) $(GRADE_CHECK_VARS)

@@ -91,7 +91,7 @@ close $report
 # port registers ahead of the mean (settings)
 if {[llength $early_clock_sinks]} {
     source [file join [file dirname [info script]] .. early_clock.tcl]
-    clock_ahead $early_clock_sinks $early_clock_levels $reports/early_clock.txt
+    clock_ahead $early_clock_sinks $early_clock_levels $early_clock_buffer $reports/early_clock.txt
 }
 global_connect
 detailed_placement

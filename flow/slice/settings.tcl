@@ -163,6 +163,8 @@ set sram_clock_levels_up 1
 # tree that they skip (flow/early_clock.tcl)
 set early_clock_sinks {}
 set early_clock_levels 1
+# the registers' own clock buffer, if not one like the buffer it replaces
+set early_clock_buffer ""
 
 # timing repair
 # Hold is repaired at both corners by endpoint class (flow/hold_repair.tcl),

@@ -26,13 +26,13 @@ clock_balance $reports/10_clock_tree_built.txt
 
 # slice clock pins brought to the top's registers, with the offset that the
 # step from placement to sign-off takes from them
-balance_slice_clocks $slow_corner $slice_clock_tolerance $slice_clock_rounds $slice_clock_offset placement
+balance_slice_clocks $slice_clock_corner $slice_clock_tolerance $slice_clock_rounds $slice_clock_offset placement
 hold_slice_clocks_high
 
 # port registers ahead of the mean (settings)
 if {[llength $early_clock_sinks]} {
     source [file join [file dirname [info script]] .. early_clock.tcl]
-    clock_ahead $early_clock_sinks $early_clock_levels $reports/early_clock.txt
+    clock_ahead $early_clock_sinks $early_clock_levels $early_clock_buffer $reports/early_clock.txt
 }
 estimate_parasitics -placement
 clock_balance $reports/10_clock_tree_balanced.txt

@@ -12,6 +12,37 @@ set_dont_use $dont_use_cells
 buffer_ports -buffer_cell $port_buffer
 insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_port -net_name scan_en_buffered
 
+# ports whose route crosses the other row of slices take their own buffer
+# (settings): ingress and ready of the south row, egress and credit of the
+# north row, and the ports named in the settings
+set port_buffers [list $port_buffer]
+if {$crossing_port_buffer ne ""} {
+    lappend port_buffers $crossing_port_buffer
+    set crossing_master [[ord::get_db] findMaster $crossing_port_buffer]
+    set crossing 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set named 0
+        foreach pattern $crossing_buffer_ports {
+            if {[string match $pattern [$bterm getName]]} { set named 1 }
+        }
+        if {!$named} {
+            if {![regexp {^(ingress_valid|ingress_ready|ingress_data|ingress_side|egress_valid|egress_data|egress_credit)\[(\d+)\]$} \
+                      [$bterm getName] -> port bit]} continue
+            set lane [expr {$port in {ingress_data egress_data} ? $bit / 256 : ($port eq "ingress_side" ? $bit / 24 : $bit)}]
+            set south [expr {$lane >= $slices_per_row}]
+            if {[string match ingress_* $port] != $south} continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq $port_buffer} {
+                $inst swapMaster $crossing_master
+                incr crossing
+            }
+        }
+    }
+    puts "crossing port buffers: $crossing"
+}
+
 # placement in the strips and the west column
 # Each buffer takes the free sites nearest to the point where its pin meets
 # the core, rows nearest that point first.
@@ -66,7 +97,7 @@ foreach bterm [$block getBTerms] {
     set buffer ""
     foreach iterm [[$bterm getNet] getITerms] {
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] eq $port_buffer} { set buffer $inst }
+        if {[[$inst getMaster] getName] in $port_buffers} { set buffer $inst }
     }
     if {$buffer eq ""} continue
     set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]

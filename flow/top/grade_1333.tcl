@@ -1,11 +1,18 @@
 # 1.333 GHz speed grade (doc/plan.rst, Release 1.3)
 
 # port buffers
-# The crossing ports drive 155 um of M7 over a slice. At 750 ps the port
-# buffer of release 1.1 (BUFx4, RVT) took 71 ps into a south-row slice's
-# ingress pin and 120 ps out of a north-row slice's egress pin on the grade's
-# first placement; the LVT BUFx6f takes about half of that.
-set port_buffer BUFx6f_ASAP7_75t_L
+# The crossing ports drive 155 um of M7 over the other row's slice. At 750 ps
+# the port buffer of release 1.1 (BUFx4, RVT) took 71 ps into a south-row
+# slice's ingress pin and 120 ps out of a north-row slice's egress pin on the
+# grade's first placement; the LVT BUFx6f takes about half of that. The
+# other ports keep release 1.1's buffer: with BUFx6f on every port, the short
+# egress and mask paths became fast enough at FF to need 760 hold buffers
+# (R15).
+set crossing_port_buffer BUFx6f_ASAP7_75t_L
+# The register port's inputs take it too: behind BUFx4 (43 ps at SS) they
+# missed setup by 31 ps at the global routes, behind BUFx6f (20 ps) they met
+# it by 13 ps at sign-off (R15).
+set crossing_buffer_ports {reg_req reg_write reg_addr* reg_wdata*}
 
 # power grid
 # each slice at 750 ps: release 1.1's logic power scaled with the clock and
@@ -13,10 +20,25 @@ set port_buffer BUFx6f_ASAP7_75t_L
 set slice_power_mw 78.9
 
 # clock tree
+# The slices' registers are brought to the mean of the top's registers at FF,
+# where the crossings' hold is judged, in place of 10 ps after it at SS. Set
+# at SS, they stood -2 to +27 ps from the mean at FF, and the crossings took
+# about 1,700 hold buffers on ingress (slices late) and 650 on egress (slices
+# early), against the plan's 2,000 for the whole top, each up to 120 ps at SS
+# on a path with 308 ps inside the block (R15).
+set slice_clock_corner ff
+set slice_clock_offset 0.0
+
 # the register port's input registers, one level up the tree (S-1)
 set early_clock_sinks {u_register_port.request* u_register_port.write$* u_register_port.address* u_register_port.write_data*}
+# A group buffer drives up to 22 registers: BUFx4 took 60 ps at SS there, and
+# left them late enough at FF for a 89 ps hold buffer at SS (R15).
+set early_clock_buffer BUFx12_ASAP7_75t_L
 
 # timing repair
+# Scan links lost up to 10 ps of hold from the global routes to sign-off on the
+# grade's top (R15), against 10 ps of target.
+set hold_target_scan 14
 # the scan outputs' functional budget in func_1333.sdc (S-2)
 set scan_output_budget 100
 

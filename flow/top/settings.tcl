@@ -97,6 +97,12 @@ set long_net_layers M6-M7
 
 # port buffers
 set port_buffer BUFx4_ASAP7_75t_R
+# the buffer of the ports whose route crosses the other row of slices, if
+# not the port buffer
+set crossing_port_buffer ""
+set slices_per_row 4
+# other ports that take the crossing ports' buffer
+set crossing_buffer_ports {}
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_L
@@ -171,7 +177,7 @@ set clock_slew_limit 60
 # 10 ps after the mean of the top's registers at SS, up to three rounds: from
 # placement to sign-off the slices moved 1 to 25 ps (mean 10) earlier against
 # the top's registers (run R10), and the clock balance check allows 30 ps.
-set slow_corner ss
+set slice_clock_corner ss
 set slice_clock_offset 10.0
 set slice_clock_tolerance 10.0
 set slice_clock_rounds 3
@@ -179,6 +185,8 @@ set slice_clock_rounds 3
 # tree that they skip (flow/early_clock.tcl)
 set early_clock_sinks {}
 set early_clock_levels 1
+# the registers' own clock buffer, if not one like the buffer it replaces
+set early_clock_buffer ""
 
 # timing repair
 set setup_margin 10
@@ -195,6 +203,9 @@ set scan_outputs {scan_out[*]}
 set scan_output_budget 200
 set scan_output_setup_extra 20
 set hold_buffer_percent 20
+# hold target of the timing ECO on the routed top (14_timing_eco), for a level
+# whose last stage it is
+set eco_hold_target 6
 # the kit's hold buffers, which the don't-use list above bars with the other
 # *xp* cells; their views are complete at SS, TT and FF
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
