@@ -43,9 +43,13 @@ Flat timing           Setup and hold of the assembled design,     no negative   
 IR drop sum           The slice's static drop plus the top's, on  3% per rail      ``make ir-sum``              a slice report with 0.62% on VSS and a top
                       each rail                                                                                 at 2.45% (``tests/cases/ir_sum``): 3.07%
 Clock balance         Mean clock arrival at each slice's          30 ps a slice,   ``make clock-balance``       four buffers ahead of lane 5's clock pin
-                      registers against the mean at the top's     41.65 ps at                                   (``tests/cases/clock_balance``): +79.4 ps
-                      own registers, and every register on a top  port registers                                at SS
-                      port path, at SS, TT and FF
+                      registers against the mean at the top's     5% of the                                     (``tests/cases/clock_balance``): +79.4 ps
+                      own registers, and every register on a top  period at port                                at SS; lane 5's ingress registers listed
+                      port path, at SS, TT and FF; registers      registers, no                                 as clocked ahead in that netlist
+                      that sign-off lists as offset are judged    listed later                                  (``make clock-balance-offset-bad``)
+                      apart
+IR margin             The top's own drop at both bump             0.1% below the   ``make ir-margin``           a top at 2.45% whose sum with the slice
+                      registrations, against its 2.5% share       share                                         stays within 3% (``tests/cases/ir_sum``)
 Port groups, flat     Worst setup (SS) and hold (FF) slack of     no negative      ``make flat-timing``         the top's net to lane 4's
                       each slice port group on each of the eight  slack, a path                                 ``ingress_data[40]`` three times slower
                       instances, through the instance's pins      in every group                                (``tests/cases/flat_timing``): -381.6 ps
@@ -62,11 +66,13 @@ Bump registration     The committed feed points are those of the  equal         
                       assumed registration, before the top's                                                    (``tests/cases/ir_registration``)
                       drop is run with the bumps moved
 Slice floorplan       Square outline; utilization below 52% at    52% +- 1.5 in    ``make                       an SRAM of half 0 turned, an egress pin
-                      placement and within 52% +- 1.5 in the      the final        slice-floorplan-check``,     moved north, an M6 band removed and a
-                      final layout; SRAM orientations, pin        layout           and its ``-final`` twin      signal wire in the next, a 10 um row
-                      channels, halos, tap rows; pin edges and                                                  (``tests/cases/floorplan_check``); a
-                      layers; M6 bands free of signals                                                          third of the cells removed, judged as
-                                                                                                                final: 46.6%
+                      placement (53.5% for the 1.333 GHz grade,   the final        slice-floorplan-check``,     moved north, an M6 band removed and a
+                      whose outline is fixed) and within 52% +-   layout           and its ``-final`` twin      signal wire in the next, a 10 um row
+                      1.5 in the final layout; SRAM                                                             (``tests/cases/floorplan_check``); a
+                      orientations, pin channels, halos, tap                                                    third of the cells removed, judged as
+                      rows; pin edges and layers; M6 bands free                                                 final: 46.6%
+                      of signals; four chains through buffers
+                      and hold buffers
 Hold buffers          Hold buffers in each final layout,          1,500 slice,     ``make hold-classes``,       release 1.0's slice count of 5,681
                       counted by endpoint class (port, SRAM       2,000 top's      ``make hold-limits``         (``tests/cases/hold_loss``), and a
                       input, scan link, other register), with     own cells                                     summary without its total
@@ -85,6 +91,16 @@ SLVT share, four-state, descriptor latency, flat timing, IR sum, clock
 balance, pin placement, the moved bump registration, hold classes and the
 hold limit) on the ECO'd top of release 1.2, its scan chain record and the
 patched RTL. Their bad inputs are those of the top's checks.
+
+``make grade-checks`` runs them on both levels of the 1.333 GHz grade, with
+its patched RTL, its scan chain records and its own sign-off runs, and adds
+the final slice's floorplan check, the top's floorplan check, the IR margin
+and the offset registers' bad input.
+
+The final slice's floorplan check stopped at the first hold buffer on a chain
+until the grade was built, so its scan item failed on every routed slice; the
+released sign-off did not run it on the final layout, and CI runs it on the
+placed slice, which has no hold buffers.
 
 The port group rows of the flat timing are seen to fail on setup only. No bad
 input slows a hold path through a slice pin, so a hold miss there rests on the

@@ -333,10 +333,12 @@ so the table has no row for one.
        budget plus 130 ps would be met by the slice alone and missed in flat
        timing on lanes 4 to 7.
      - Each share is taken from the crossing measured on the grade's first
-       top placement, with 60 ps for the top's clock. The top's port buffers
-       are sized up (BUFx6f, LVT), the slice drives its outputs with a sharp
-       edge, and the slice's ingress registers sit behind a clock gate one
-       level up the tree, so that their pins need no hold buffers.
+       top placement, with 60 ps for the top's clock. The crossing ports'
+       buffers are sized up (BUFx6f, LVT), the slice drives its outputs with a
+       sharp edge, the slice's ingress registers sit behind a clock gate two
+       levels up the tree, so that their pins need no hold buffers, and the
+       top balances the slices' clocks at FF, where the crossings' hold is
+       judged.
      - slice budgets per port group on every instance in flat timing of the
        grade; run R15
    * - S-4

@@ -548,24 +548,34 @@ takes a port into D and is clocked at the mean arrival needs about 15 ps of
 hold delay at FF for the port's zero minimum delay, and the kit's hold
 buffers take about three times their FF delay at SS.
 
-Levers, in the order of the requirements:
+Levers, in the order of the requirements (R15 gives the runs):
 
-* Sizing of the crossing buffers: the top's port buffer is ``BUFx6f`` (LVT)
-  in place of ``BUFx4`` (RVT). On the grade's first placement the top's share
-  of the crossings fell from 95 to 59 ps (ingress), 109 to 65 (ready), 121 to
-  69 (egress) and 170 to 66 ps (credit).
-* The slice drives its outputs with an edge of at most 60 ps (``set_max_transition``
-  on its outputs), so that the top's port buffer is not slowed by the route
-  over the other row.
-* Registers that take an input port are clocked ahead of the mean, so that
-  the port's zero minimum delay needs no hold buffers: the slice's ingress
-  clock gate one level up the tree, and its valid and credit registers and the
-  top's register port input registers on a clock buffer of their own, one
-  level above their leaf (``flow/early_clock.tcl``). Sign-off lists them under
-  ``[[timing.offset]]``.
 * SLVT: the repair may use it where a path needs it; no cell is forced.
+* Sizing of the crossing buffers: the ports whose route crosses the other
+  row of slices (ingress and ready of the south row, egress and credit of the
+  north row) and the register port's inputs take ``BUFx6f`` (LVT) in place of
+  ``BUFx4`` (RVT). On the grade's first placement the top's share of the
+  crossings fell from 95 to 59 ps (ingress), 109 to 65 (ready), 121 to 69
+  (egress) and 170 to 66 ps (credit). The other ports keep ``BUFx4``, since
+  the short egress and mask paths became fast enough at FF behind ``BUFx6f``
+  to need 760 hold buffers. The slice drives its outputs with an edge of at
+  most 60 ps (``set_max_transition`` on its outputs), so that the top's port
+  buffer is not slowed by the route over the other row.
+* The clock of the port registers: a register that takes an input port
+  and is clocked at the mean needs about 15 ps of hold delay at FF, which
+  the kit's hold buffers take three times over at SS. The slice's ingress
+  clock gate goes two levels up the tree, onto the clock port's net, and its
+  valid and credit registers and the top's register port input registers get
+  a clock buffer of their own one level above their leaf (``BUFx12`` at the
+  top; ``flow/early_clock.tcl``). Sign-off lists them under
+  ``[[timing.offset]]``, and the flat clock balance judges them apart.
+* The slices' clock: the top brings each slice's registers to the mean of
+  its own registers at FF, where the crossings' hold is judged, in place of
+  10 ps after it at SS. Set at SS, the slices stood -2 to +27 ps from the mean
+  at FF, and the crossings took 2,000 hold buffers or more (ingress when a
+  slice is late, egress when it is early).
 * No RTL change. The register port's input registers already sit at the pins
-  (``register_port``: request, write, address and write data are registered
+  (``register_port`` registers request, write, address and write data
   there), so an input stage added in front of them would face the same hold
   buffers; the time came from the clock instead. The descriptor path kept its
   spare cycle (four of five cycles).
@@ -594,9 +604,8 @@ scan (func)         100 ps       240 + 60 ps    400 ps        325 ps
 
 The scan route's share is that of the first tree (240 ps), since the
 placement's figure (446 ps) is an unbuffered wire that the repair splits. The
-slice meets these budgets with its ingress registers behind a clock gate one
-level up the tree: at 540 ps its worst ingress path reads +0.5 ps on its own
-(R15), and flat timing checks every instance.
+slice meets these budgets with its ingress registers behind a clock gate two
+levels up the tree, and flat timing checks every instance (R16).
 
 Functional scan delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -615,7 +624,12 @@ Flops and clock buffers stay LVT. Synthesis at 750 ps takes SLVT for 5.8% of
 the slice's cells, and the repair adds it only on failing paths, so both
 levels stay well under 28% (``make grade-checks``, SLVT share). Hold targets
 do not depend on the period and stay at 10 ps (scan links), 14 ps (data) and
-21 ps (top outputs); the hold buffers stay under the plan's limits (R15).
+21 ps (top outputs), except the top's scan links, which lost up to 10 ps from
+the global routes to sign-off and are repaired to 14 ps. The grade's top ends
+with a hold repair on its routed layout (``14_timing_eco``), on its own
+extraction at SS and FF, to 6 ps: new buffers are placed in the fill, every
+other cell stays, and only the nets that they split are routed again. The
+hold buffers stay under the plan's limits of 1,500 and 2,000 (R16).
 The slice keeps release 1.1's side (126.36 um, 15,967 um2 within 16,800) and
 pin table, and the top its die (555.39 x 281.88 um, 156,553 um2 within
 160,500), two rows of four slices and channels of 11.88 um.
