@@ -47,3 +47,17 @@ transposer_slice,setup_slack_ns,0.059333
 transposer_slice,synth_cells,9114
 transposer_slice,timed_endpoints,19470
 transposer_slice,wire_length_um,122829
+transposer_slice_1333,bench_beats_per_cycle,0.9603
+transposer_slice_1333,bench_cycles,18530
+transposer_slice_1333,cell_area_um2,2381.6
+transposer_slice_1333,core_area_um2,15425.6
+transposer_slice_1333,die_area_um2,15966.8
+transposer_slice_1333,excepted_endpoints,0
+transposer_slice_1333,exceptions,2
+transposer_slice_1333,hold_slack_ns,0.004672
+transposer_slice_1333,period_ns,0.75
+transposer_slice_1333,power_mw,78.1435
+transposer_slice_1333,setup_slack_ns,0.022158
+transposer_slice_1333,synth_cells,9053
+transposer_slice_1333,timed_endpoints,19470
+transposer_slice_1333,wire_length_um,124213
