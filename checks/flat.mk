@@ -42,7 +42,7 @@ checks-levels-bad: flat-timing-bad ir-sum-bad clock-balance-bad
 flat_session = mkdir -p $(5); FLAT_SCOPE=$(2) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_OUT=$(5) \
     FLAT_SCRIPT=checks/$(1).tcl FLAT_TARGET=$@ \
     FLAT_LIBS="$(call flat_libs,$(4))" \
-    FLAT_SDC=$(if $(filter flat,$(2)),$(call top_sdc,$(3)),$(call slice_sdc,$(3))) \
+    FLAT_SDC=constraints/$(if $(filter flat,$(2)),ragged_transposer/$(3)$(if $(TOP_GRADE),_$(TOP_GRADE)),transposer_slice/$(3)$(if $(SLICE_GRADE),_$(SLICE_GRADE))).sdc \
     FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(8) \
     FLAT_TOP_NETLIST=$(6) FLAT_TOP_SPEF=$(7) FLAT_ALONE=$(dir $(5))$(3)_$(4)_alone/summary.txt \
     FLAT_BALANCE_LIMIT=$(BALANCE_SLICE_LIMIT_PS) FLAT_OFFSETS='$(FLAT_OFFSETS)' \
