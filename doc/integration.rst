@@ -190,6 +190,40 @@ slice's abstract, pin table and budgets, the port budgets of the top, the
 bump registrations and the clock tree, which gains one sink and no clock
 cell. Timing, power and drop stay within rounding of release 1.1 (run R13).
 
+Release 1.3: the 1.333 GHz grade
+--------------------------------
+
+The grade is a second part with release 1.2's function, the causal mask
+included, for a 750 ps clock. ``make`` builds it beside release 1.2: the
+slice into build/transposer_slice_1333/ and the top into
+build/ragged_transposer_1333/, each with the views of the table above under
+the same file names. Its committed hand-off files are in
+handoff/transposer_slice_1333/ (abstract and budget table) and
+handoff/ragged_transposer_1333/ (port table); the slice's pin table is
+release 1.1's, which the grade's sign-off compares.
+
+For the integrator, against release 1.2:
+
+- ``clk`` runs at 750 ps. Every port budget is the specification's in
+  picoseconds (interface specification, Speed grades), so the time inside
+  the block is 83 ps shorter on every port.
+- In functional mode the scan ports take 100 ps outside, not 200 ps: the
+  chip's test logic beside the west edge must hold ``scan_in`` from its own
+  registers and leave ``scan_out`` unread there.
+- Ports, pins, pin order and the outline are release 1.2's, except that 141
+  mask pins on M7 stand 0.3 to 13.1 um further east, clear of the grade's
+  denser M7 straps (handoff/ragged_transposer_1333/ragged_transposer_ports.csv).
+- Every latency in cycles is release 1.2's, the register port's acknowledge
+  included, since the grade has no RTL change.
+- Inside the block, the register port's input registers, and each slice's
+  ingress, valid and credit registers, are clocked ahead of the mean on
+  purpose; the chip's own timing sees them only through the port budgets.
+- Each slice draws 78.1 mW at sign-off (SRAMs at 4.45 mW) against 69.9 mW in
+  release 1.2, and the slices' registers are balanced to the top's at FF.
+- The top's static drop is 2.49% (VSS) at the assumed bump registration,
+  within its 2.5% share but not the 0.1% of margin that the grade asks; see
+  the README.
+
 Estimates
 ---------
 
