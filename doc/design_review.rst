@@ -353,7 +353,7 @@ so the table has no row for one.
        2.72 to 3.48%. The worst point lies in the top's rows at the
        south-west corner, so the grade puts the top's M7 straps every four
        slots there, as over the slices (estimate 1.41%). Sign-off read
-       2.49% under the slices, and M7 every two slots over them did not
+       2.48% under the slices, and M7 every two slots over them did not
        route, so the margin stands open (signoff/pending).
      - static IR of the grade's top at both bump registrations, and the IR
        sum with its 0.1% margin check (``make grade-checks``); run R15

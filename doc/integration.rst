@@ -220,7 +220,7 @@ For the integrator, against release 1.2:
   purpose; the chip's own timing sees them only through the port budgets.
 - Each slice draws 78.1 mW at sign-off (SRAMs at 4.45 mW) against 69.9 mW in
   release 1.2, and the slices' registers are balanced to the top's at FF.
-- The top's static drop is 2.49% (VSS) at the assumed bump registration,
+- The top's static drop is 2.48% (VSS) at the assumed bump registration,
   within its 2.5% share but not the 0.1% of margin that the grade asks; see
   the README.
 

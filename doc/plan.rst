@@ -648,7 +648,7 @@ straps cannot be widened at their 5 um pitch (1.5 um straps already keep the
 1 um spacing that wide metal needs), and 2 um straps at 6.25 um read 3.48%,
 with fewer feed points under each pad. The grade therefore puts the top's M7
 straps every four slots in its own rows, as over the slices, which read
-1.41% (S-4). Sign-off read 2.49% (R16), at a different point: under the
+1.41% (S-4). Sign-off read 2.48% (R16), at a different point: under the
 slices, whose current rose 11%, as release 1.2's 2.22% did. M7 every two
 slots over the slices left 32,540 routing violations, so the drop meets the
 2.5% share but not its 0.1% margin, and stands open (README).
