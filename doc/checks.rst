@@ -92,6 +92,11 @@ balance, pin placement, the moved bump registration, hold classes and the
 hold limit) on the ECO'd top of release 1.2, its scan chain record and the
 patched RTL. Their bad inputs are those of the top's checks.
 
+Listed miss: on the 1.333 GHz grade, ``make clock-balance-offset-bad``
+brings the listed ingress registers of lane 5 only to +23.2 ps at SS, inside
+the window, because they start about 70 ps ahead; the offset item passes
+there and the bad case fails (run R16).
+
 ``make grade-checks`` runs them on both levels of the 1.333 GHz grade, with
 its patched RTL, its scan chain records and its own sign-off runs, and adds
 the final slice's floorplan check, the top's floorplan check, the IR margin
