@@ -36,6 +36,11 @@ changes from 3cadfe3 are documents and the recorded figures):
     SIGNOFF PASS ragged_transposer: 32 passed; not applicable: frozen, antenna
     SIGNOFF PASS ragged_transposer_causal: 33 passed; not applicable: antenna
     SIGNOFF PASS transposer_slice_1333: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS ragged_transposer_1333: 32 passed; not applicable: frozen, antenna
+
+(the last from the worktree at f1d7338, which adds the grade top's recorded
+figures). The command's release bars pass on all five; the grade's own checks
+below do not, so the grade is not signed off.
 
 Own checks
 ----------
