@@ -344,7 +344,7 @@ so the table has no row for one.
    * - S-4
      - low
      - The draft's IR fallback "widen or double the M8 and M9 straps" cannot
-       double 1.5 um straps at a 5 um pitch per pair, and editing the shared
+       double 1.5 um straps at a 5 um pitch per pair, and editing the released
        top settings would break the bit-for-bit rebuild of release 1.2. The
        extrapolated 2.47% leaves 0.03% against 2.5%.
      - A setting of the grade only. Widening is not possible either, since
