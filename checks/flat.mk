@@ -214,10 +214,19 @@ clock-balance-bad:
 	grep -E 'lane $(BALANCE_BAD_LANE) .*FAIL' $(balance_bad)/run/summary.txt
 
 # registers listed as clocked ahead that are late: the ingress registers of
-# that slice, clocked late behind four buffers
+# that slice, clocked late behind eight buffers, since they start up to 70 ps
+# ahead of the top's registers on the 1.333 GHz grade
+BALANCE_OFFSET_BUFFERS := 8
 .PHONY: clock-balance-offset-bad
-clock-balance-offset-bad: clock-balance-bad
-	if $(flat_make) clock-balance BALANCE_OUT=$(balance_bad)/offset BALANCE_TOP_NETLIST=$(balance_bad)/top.v \
-	    BALANCE_TOP_SPEF_DIR=$(balance_bad)/spef FLAT_OFFSETS='gen_slice?$(BALANCE_BAD_LANE)?.u_slice/u_ingress.input_word_q*' \
+clock-balance-offset-bad:
+	@rm -rf $(balance_bad)/offset $(balance_bad)/offset_spef
+	@mkdir -p $(balance_bad)/offset_spef
+	for corner in $(BALANCE_CORNERS); do \
+	    python3 tests/cases/clock_balance/delay_slice_clock.py --netlist $(BALANCE_TOP_NETLIST) \
+	        --spef $(BALANCE_TOP_SPEF_DIR)/$$corner.spef --lane $(BALANCE_BAD_LANE) --buffers $(BALANCE_OFFSET_BUFFERS) \
+	        --out-netlist $(balance_bad)/offset_top.v --out-spef $(balance_bad)/offset_spef/$$corner.spef || exit 1; \
+	done
+	if $(flat_make) clock-balance BALANCE_OUT=$(balance_bad)/offset BALANCE_TOP_NETLIST=$(balance_bad)/offset_top.v \
+	    BALANCE_TOP_SPEF_DIR=$(balance_bad)/offset_spef FLAT_OFFSETS='gen_slice?$(BALANCE_BAD_LANE)?.u_slice/u_ingress.input_word_q*' \
 	    > $(balance_bad)/offset.log 2>&1; then echo "clock balance check passed late offset registers"; exit 1; fi
 	grep -E 'offset registers .*FAIL' $(balance_bad)/offset/summary.txt

@@ -197,6 +197,32 @@ if {$strip && [llength $hold_insts]} {
     set names {}
     foreach inst $hold_insts { lappend names [$inst getName] }
     remove_buffers {*}[get_cells $names]
+
+    # remove_buffers keeps a buffer whose input is a port net: its loads go
+    # back onto the port net here
+    set rejoined 0
+    foreach inst [$block getInsts] {
+        if {![is_hold $inst]} continue
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        if {![llength [$input getBTerms]] || [llength [$output getBTerms]]} continue
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+        }
+        foreach iterm $loads {
+            set load [$iterm getInst]
+            set kept [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $input
+            $load setDoNotTouch $kept
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr rejoined
+    }
+    puts "hold_classes: $rejoined hold buffers after an input port taken out by hand"
     set left 0
     foreach inst [$block getInsts] { if {[is_hold $inst]} { incr left } }
     # the repair keeps a buffer that stands alone between two ports
