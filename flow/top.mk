@@ -90,7 +90,7 @@ $(eval $(call top_stage,10_clock_tree,$(TOP_OUT)/8_detail_place.def $(TOP_TIMED)
 $(eval $(call top_stage,11_global_route,$(TOP_OUT)/10_clock_tree.def $(TOP_TIMED)))
 $(eval $(call top_stage,12_detail_route,$(TOP_OUT)/11_global_route.def $(TOP_TIMED)))
 $(eval $(call top_stage,13_fill,$(TOP_OUT)/12_detail_route.def))
-$(eval $(call top_stage,14_timing_eco,$(TOP_OUT)/13_fill.def $(TOP_TIMED)))
+$(eval $(call top_stage,14_timing_eco,$(TOP_OUT)/13_fill.def $(TOP_TIMED) $(TOP_FLOW)/slice_clock_eco.tcl))
 
 # final database: the last stage, or the last ECO on it
 TOP_LAST ?= 13_fill

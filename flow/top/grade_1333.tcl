@@ -29,6 +29,37 @@ set slice_power_mw 78.9
 set slice_clock_corner ff
 set slice_clock_offset 0.0
 
+# The timing ECO trims each slice's clock on the routed wires
+# (slice_clock_eco.tcl), to 18 ps before the top's registers at SS and 5 ps
+# before them at FF. The top's path to a slice's clock pin has more wire than
+# its own registers' paths, so slices brought to the mean at FF stood 12 to
+# 53 ps early at SS (R16). A slice 18 ps early at SS keeps 12 ps of the
+# balance limit, and keeps the functional budget of its scan outputs, which
+# lost 32 ps when a slice was trimmed to 8 ps before the mean at SS (R17).
+set eco_slice_clocks 1
+set eco_slice_targets {ss -18.0 ff -5.0}
+set eco_slice_tolerance 10.0
+# The slice's registers sit at 78% of the way from its earliest to its latest
+# clock tree path when it stands alone, at both corners (R16). In place, 70%
+# reproduced the flat clock balance of R16's routed top to within 6 ps at SS
+# and FF on every lane, where the middle of the two paths read 17 to 27 ps
+# early at SS and 8 to 17 ps at FF.
+set slice_latency_weight {ss 0.7 tt 0.7 ff 0.7}
+# one or two clock buffers at the pin's driver, about 25 to 100 ps at SS
+set eco_slice_candidates {
+    BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L} {BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+}
+# The flat timing's mean clock counts the slices' registers, which stand
+# about 18 ps before the top's at SS once trimmed, so the register port's
+# read data outputs, whose registers sit 40 ps late on the tree, missed
+# their 458 ps budget there by 11.9 ps behind the RVT BUFx4 (86 ps at SS)
+# and by 3.3 ps behind the LVT one (69 ps; R17). The timing ECO gives them
+# the SLVT flavour, whose footprint and pins are the same, so that the
+# routed wires stay.
+set eco_port_buffer_ports {reg_rdata*}
+set eco_port_buffer BUFx4_ASAP7_75t_SL
+
 # the register port's input registers, one level up the tree (S-1)
 set early_clock_sinks {u_register_port.request* u_register_port.write$* u_register_port.address* u_register_port.write_data*}
 # A group buffer drives up to 22 registers: BUFx4 took 60 ps at SS there, and

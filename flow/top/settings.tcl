@@ -206,6 +206,15 @@ set hold_buffer_percent 20
 # hold target of the timing ECO on the routed top (14_timing_eco), for a level
 # whose last stage it is
 set eco_hold_target 6
+# the timing ECO brings the slices' clocks to the top's registers on the
+# routed wires first (grade settings)
+set eco_slice_clocks 0
+# ports whose buffer the timing ECO swaps for another flavour (grade
+# settings)
+set eco_port_buffer_ports {}
+set eco_port_buffer BUFx4_ASAP7_75t_L
+# setup target of the timing ECO, for paths that its changes left short
+set eco_setup_target 3
 # the kit's hold buffers, which the don't-use list above bars with the other
 # *xp* cells; their views are complete at SS, TT and FF
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
