@@ -338,9 +338,12 @@ so the table has no row for one.
        sharp edge, the slice's ingress registers sit behind a clock gate two
        levels up the tree, so that their pins need no hold buffers, and the
        top balances the slices' clocks at FF, where the crossings' hold is
-       judged.
+       judged. Balanced on placement estimates, the slices came out 12 to
+       53 ps early at SS once routed, so the routed top's timing ECO trims
+       each slice's clock on its own extraction at SS and FF together.
      - slice budgets per port group on every instance in flat timing of the
-       grade; run R15
+       grade; run R15. Flat clock balance of every lane at SS, TT and FF;
+       runs R17 and R18
    * - S-4
      - low
      - The draft's IR fallback "widen or double the M8 and M9 straps" cannot

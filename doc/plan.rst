@@ -574,6 +574,16 @@ Levers, in the order of the requirements (R15 gives the runs):
   10 ps after it at SS. Set at SS, the slices stood -2 to +27 ps from the mean
   at FF, and the crossings took 2,000 hold buffers or more (ingress when a
   slice is late, egress when it is early).
+* The slices' clock once routed: the tree stage prices the slices' long clock
+  nets on M5 while they are routed on M6 and M7, so the slices balanced there
+  arrived 12 to 53 ps early at SS and up to 22 ps early at FF (R16). The top's
+  path to a slice's clock pin has more wire than its own registers' paths, so
+  a slice on the mean at FF is 7 to 25 ps early at SS. The timing ECO of the
+  routed top (``flow/top/slice_clock_eco.tcl``) measures each slice on the
+  extracted wires at both corners and puts one clock buffer at the pin's
+  driver where a slice misses 18 ps before the mean at SS or 5 ps before it
+  at FF by more than 10 ps. It then repairs the setup paths that a later
+  slice shortens (its scan outputs) and hold, in place.
 * No RTL change. The register port's input registers already sit at the pins
   (``register_port`` registers request, write, address and write data
   there), so an input stage added in front of them would face the same hold

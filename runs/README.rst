@@ -163,3 +163,47 @@ did not produce the figure. Each run has a short record in this folder.
      - 0
      - 305 cells added, 2,434 top cell area
      - `release 1.2 <r13_release.rst>`_
+   * - R14
+     - 060faa8
+     - both, 1.333 GHz
+     - trial: synthesis and placement at 750 ps with the released settings, the top through its tree
+     - -22.3 slice (placed), -47.1 top (tree)
+     - --
+     - --
+     - --
+     - --
+     - 9,322 slice cells (5.8% SLVT)
+     - `grade trial <r14_grade_trial.rst>`_
+   * - R15
+     - 060faa8 to 3cadfe3
+     - both, 1.333 GHz
+     - closure by groups on the development build
+     - +22.2 slice, +9.4 top
+     - 0
+     - +4.7 slice, +7.4 top
+     - 0
+     - 0
+     - 822 to 2,990 top hold cells by trial
+     - `grade closure <r15_grade_closure.rst>`_
+   * - R16
+     - 3cadfe3
+     - all five
+     - clean build, whole sign-off, own checks, release runs
+     - +22.2 slice, +9.4 top, -24.3 flat (grade)
+     - 0
+     - +4.7 slice, +7.4 top, +4.7 flat (grade)
+     - 0
+     - 0
+     - 1,110 / 1,700 hold buffers (grade)
+     - `clean build of release 1.3 <r16_grade_release.rst>`_
+   * - R17
+     - ac014bc to 8f77907
+     - top, 1.333 GHz
+     - timing ECO on R16's routed top, sign-off timing, flat timing and clock balance
+     - +10.1 top, +5.5 flat
+     - 0
+     - +7.0 top, +4.7 flat
+     - 0
+     - 0
+     - 4 clock buffers, 260 setup cells
+     - `slice clocks trimmed <r17_slice_clock_trim.rst>`_
