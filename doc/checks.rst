@@ -45,7 +45,7 @@ IR drop sum           The slice's static drop plus the top's, on  3% per rail   
 Clock balance         Mean clock arrival at each slice's          30 ps a slice,   ``make clock-balance``       four buffers ahead of lane 5's clock pin
                       registers against the mean at the top's     5% of the                                     (``tests/cases/clock_balance``): +79.4 ps
                       own registers, and every register on a top  period at port                                at SS; lane 5's ingress registers listed
-                      port path, at SS, TT and FF; registers      registers, no                                 as clocked ahead in that netlist
+                      port path, at SS, TT and FF; registers      registers, no                                 as clocked ahead behind eight buffers
                       that sign-off lists as offset are judged    listed later                                  (``make clock-balance-offset-bad``)
                       apart
 IR margin             The top's own drop at both bump             0.1% below the   ``make ir-margin``           a top at 2.45% whose sum with the slice
@@ -92,15 +92,23 @@ balance, pin placement, the moved bump registration, hold classes and the
 hold limit) on the ECO'd top of release 1.2, its scan chain record and the
 patched RTL. Their bad inputs are those of the top's checks.
 
-Listed miss: on the 1.333 GHz grade, ``make clock-balance-offset-bad``
-brings the listed ingress registers of lane 5 only to +23.2 ps at SS, inside
-the window, because they start about 70 ps ahead; the offset item passes
-there and the bad case fails (run R16).
+The offset registers' bad input delays lane 5 behind eight buffers, since on
+the 1.333 GHz grade its listed ingress registers start about 70 ps ahead of
+the top's: four buffers brought them only to +23.2 ps at SS, inside the
+window (run R16), and eight bring them to +105.6 ps, where the offset item
+fails at every corner (runs R17 and R18).
 
 ``make grade-checks`` runs them on both levels of the 1.333 GHz grade, with
 its patched RTL, its scan chain records and its own sign-off runs, and adds
 the final slice's floorplan check, the top's floorplan check, the IR margin
 and the offset registers' bad input.
+
+The hold tables' before-repair reading takes every hold buffer out of the
+layout after the clock tree. ``remove_buffers`` keeps a buffer whose input is
+a port net, so the reading puts the loads of those buffers back on the port
+net itself; on the 1.333 GHz top, 13 hold buffers stand between a register
+port input and its port buffer, and the reading stopped on them until then
+(run R16).
 
 The final slice's floorplan check stopped at the first hold buffer on a chain
 until the grade was built, so its scan item failed on every routed slice; the
