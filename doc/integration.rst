@@ -219,7 +219,9 @@ For the integrator, against release 1.2:
   ingress, valid and credit registers, are clocked ahead of the mean on
   purpose; the chip's own timing sees them only through the port budgets.
 - Each slice draws 78.1 mW at sign-off (SRAMs at 4.45 mW) against 69.9 mW in
-  release 1.2, and the slices' registers are balanced to the top's at FF.
+  release 1.2. The slices' registers stand 11.7 to 24.7 ps before the top's
+  at SS and within 7.2 ps of them at FF (flat clock balance, R18), since the
+  top's path to a slice's clock pin has more wire than its own registers'.
 - The top's static drop is 2.48% (VSS) at the assumed bump registration,
   within its 2.5% share but not the 0.1% of margin that the grade asks; see
   the README.

@@ -636,10 +636,14 @@ levels stay well under 28% (``make grade-checks``, SLVT share). Hold targets
 do not depend on the period and stay at 10 ps (scan links), 14 ps (data) and
 21 ps (top outputs), except the top's scan links, which lost up to 10 ps from
 the global routes to sign-off and are repaired to 14 ps. The grade's top ends
-with a hold repair on its routed layout (``14_timing_eco``), on its own
-extraction at SS and FF, to 6 ps: new buffers are placed in the fill, every
-other cell stays, and only the nets that they split are routed again. The
-hold buffers stay under the plan's limits of 1,500 and 2,000 (R16).
+with a timing ECO on its routed layout (``14_timing_eco``), on its own
+extraction at SS and FF: the slices' clocks are trimmed (above), the read
+data port buffers take their SLVT flavour, whose footprint and pins are the
+same, since the flat mean leaves those outputs short, setup is repaired to
+3 ps where the trim shortened a path, and hold to 6 ps. New and resized cells
+are placed in the fill, every other cell stays, and only their nets are routed
+again. The hold buffers stay under the plan's limits of 1,500 and 2,000
+(R18).
 The slice keeps release 1.1's side (126.36 um, 15,967 um2 within 16,800) and
 pin table, and the top its die (555.39 x 281.88 um, 156,553 um2 within
 160,500), two rows of four slices and channels of 11.88 um.
@@ -658,7 +662,7 @@ straps cannot be widened at their 5 um pitch (1.5 um straps already keep the
 1 um spacing that wide metal needs), and 2 um straps at 6.25 um read 3.48%,
 with fewer feed points under each pad. The grade therefore puts the top's M7
 straps every four slots in its own rows, as over the slices, which read
-1.41% (S-4). Sign-off read 2.48% (R16), at a different point: under the
+1.41% (S-4). Sign-off read 2.48% (R16, R18), at a different point: under the
 slices, whose current rose 11%, as release 1.2's 2.22% did. M7 every two
 slots over the slices left 32,540 routing violations, so the drop meets the
 2.5% share but not its 0.1% margin, and stands open (README).

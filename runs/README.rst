@@ -207,3 +207,14 @@ did not produce the figure. Each run has a short record in this folder.
      - 0
      - 4 clock buffers, 260 setup cells
      - `slice clocks trimmed <r17_slice_clock_trim.rst>`_
+   * - R18
+     - 6639ba4, dd98ca5
+     - all five
+     - clean build, whole sign-off (grade top's faults check lost to a full disk), own checks, release runs
+     - +22.2 slice, +10.1 top, +5.5 flat (grade)
+     - 0
+     - +4.7 slice, +7.0 top, +4.7 flat (grade)
+     - 0
+     - 0
+     - 1,110 / 1,698 hold buffers (grade)
+     - `clean build with the trimmed grade top <r18_grade_release.rst>`_
