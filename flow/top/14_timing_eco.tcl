@@ -122,9 +122,11 @@ if {$eco_slice_clocks} {
     }
 }
 
-# A later slice launches its outputs later: paths that the trim left under the
-# setup target are repaired in place, and only the changed cells move.
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_target} {
+# A later slice launches its outputs later: paths that the trim left failing
+# are repaired in place to the setup target, and only the changed cells move.
+# A repair that keeps no change still takes the wires off every net that it
+# tried, and their new routes can be longer, so it runs only on a failing path.
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0} {
     repair_timing -setup -setup_margin $eco_setup_target
     route_new_cells $report $before
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -69,6 +69,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master -starts_with POWER
 add_pdn_stripe -grid slices -layer M7 -width $m7_strap_width \
     -spacing [expr {$slice_strap_pitch / 2 - $m7_strap_width}] -pitch $slice_strap_pitch -offset $slice_strap_offset
+# The sign-off's solver takes each slice's current into the middle of every
+# M6 pin. Straps of the listed nets on the free slots next to that column
+# carry it up without a run along the pin.
+set slice_middle [expr {[$master getWidth] / 2.0 / $dbu}]
+set free_slot [expr {$slice_strap_offset + $slice_pin_pitch}]
+set free_slot [expr {$free_slot + floor(($slice_middle - $free_slot) / $slice_strap_pitch * 2) * $slice_strap_pitch / 2}]
+foreach net $m7_slice_middle_nets {
+    foreach center [list $free_slot [expr {$free_slot + $slice_strap_pitch / 2}]] {
+        puts "slice middle strap $net at [format %.3f $center] um"
+        add_pdn_stripe -grid slices -layer M7 -width $m7_strap_width -nets $net -number_of_straps 1 \
+            -pitch $slice_strap_pitch -offset $center
+    }
+}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid slices -layers {M7 M8}
 

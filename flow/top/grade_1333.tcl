@@ -84,3 +84,11 @@ set scan_output_budget 100
 # edges.
 set m7_strap_slots 4
 set m7_strap_phase 0
+
+# The sign-off's drop solver takes each slice's whole current into the middle
+# of every M6 pin of the slice, so the VSS drop at a slice's middle column was
+# mostly the run along its pins to the two VSS straps 0.84 um away: 2.48%
+# (R16, R18), where VDD, whose strap stands on that column, read 2.21%. A VSS
+# strap on each free slot next to the column read 1.96 mV less in the same
+# solver on R18's grid (about 0.28% of the supply).
+set m7_slice_middle_nets {VSS}

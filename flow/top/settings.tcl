@@ -144,6 +144,8 @@ set m9_strap_width 1.5
 set m7_strap_width 0.16
 set m7_strap_slots 10
 set m7_slice_strap_slots 4
+# nets with an extra M7 strap on each side of the slices' middle column
+set m7_slice_middle_nets {}
 # The slice's edges fall next to the middle between slots 10 before and 290
 # after its first slot. A strap there straddles the edge, and the grid
 # generator moves it into the channel, so the straps away from the slices
