@@ -56,8 +56,12 @@ set eco_slice_candidates {
 # their 458 ps budget there by 11.9 ps behind the RVT BUFx4 (86 ps at SS)
 # and by 3.3 ps behind the LVT one (69 ps; R17). The timing ECO gives them
 # the SLVT flavour, whose footprint and pins are the same, so that the
-# routed wires stay.
-set eco_port_buffer_ports {reg_rdata*}
+# routed wires stay. The scan outputs take it too: a chain from the east
+# slices crosses the die to the west edge through seven stages, and flat
+# timing read scan_out[14] at -6.1 ps of its 100 ps functional budget (R19).
+# A setup repair there takes the wires off every net that it tries, and the
+# new routes of untouched scan outputs were up to 50 ps later.
+set eco_port_buffer_ports {reg_rdata* scan_out*}
 set eco_port_buffer BUFx4_ASAP7_75t_SL
 
 # the register port's input registers, one level up the tree (S-1)
