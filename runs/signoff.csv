@@ -28,11 +28,11 @@ ragged_transposer_1333,exceptions,4
 ragged_transposer_1333,hold_slack_ns,0.005176
 ragged_transposer_1333,max_delays_ns,10.75
 ragged_transposer_1333,period_ns,0.75
-ragged_transposer_1333,power_mw,637.286
+ragged_transposer_1333,power_mw,637.287
 ragged_transposer_1333,setup_slack_ns,0.002069
 ragged_transposer_1333,synth_cells,7746
 ragged_transposer_1333,timed_endpoints,21950
-ragged_transposer_1333,wire_length_um,555592
+ragged_transposer_1333,wire_length_um,555597
 ragged_transposer_causal,bench_beats_per_cycle,0.9776
 ragged_transposer_causal,bench_causal_beats_per_cycle,0.9828
 ragged_transposer_causal,bench_causal_mask_idle_cycles,0
