@@ -322,9 +322,11 @@ so the table has no row for one.
        no data in that mode, and the chip's test controller at the west edge
        holds the inputs and leaves the outputs unread, so the outside takes
        100 ps each way. The layout stages repair the scan outputs to that
-       budget plus 20 ps.
+       budget plus 20 ps, and the timing ECO gives their port buffers the
+       SLVT flavour, after flat timing read lane 3's at -6.1 ps behind the
+       RVT one.
      - the grade top's sign-off timing in func mode and flat timing of the
-       scan port group; run R15
+       scan port group; runs R15 and R19
    * - S-3
      - medium
      - The plan's 130 ps top share of a crossing port is already exceeded:
@@ -356,7 +358,11 @@ so the table has no row for one.
        2.72 to 3.48%. The worst point lies in the top's rows at the
        south-west corner, so the grade puts the top's M7 straps every four
        slots there, as over the slices (estimate 1.41%). Sign-off read
-       2.48% under the slices, and M7 every two slots over them did not
-       route, so the margin stands open (signoff/pending).
+       2.48% under the slices, since its solver takes each slice's current
+       into the middle of every M6 pin, and M7 every two slots over them did
+       not route. A VSS strap on each free slot beside the slices' middle
+       column brings sign-off to 2.20% (VSS) and 2.21% (VDD), 2.32% with
+       the bumps moved.
      - static IR of the grade's top at both bump registrations, and the IR
-       sum with its 0.1% margin check (``make grade-checks``); run R15
+       sum with its 0.1% margin check (``make grade-checks``); runs R15 and
+       R19

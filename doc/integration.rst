@@ -222,9 +222,9 @@ For the integrator, against release 1.2:
   release 1.2. The slices' registers stand 11.7 to 24.7 ps before the top's
   at SS and within 7.2 ps of them at FF (flat clock balance, R18), since the
   top's path to a slice's clock pin has more wire than its own registers'.
-- The top's static drop is 2.48% (VSS) at the assumed bump registration,
-  within its 2.5% share but not the 0.1% of margin that the grade asks; see
-  the README.
+- The top's static drop is 2.21% (VDD) and 2.20% (VSS) at the assumed bump
+  registration (R19), with a VSS strap on M7 beside the middle column of
+  every slice. The bump map and its feed points are release 1.2's.
 
 Estimates
 ---------

@@ -637,13 +637,18 @@ do not depend on the period and stay at 10 ps (scan links), 14 ps (data) and
 21 ps (top outputs), except the top's scan links, which lost up to 10 ps from
 the global routes to sign-off and are repaired to 14 ps. The grade's top ends
 with a timing ECO on its routed layout (``14_timing_eco``), on its own
-extraction at SS and FF: the slices' clocks are trimmed (above), the read
-data port buffers take their SLVT flavour, whose footprint and pins are the
-same, since the flat mean leaves those outputs short, setup is repaired to
-3 ps where the trim shortened a path, and hold to 6 ps. New and resized cells
-are placed in the fill, every other cell stays, and only their nets are routed
-again. The hold buffers stay under the plan's limits of 1,500 and 2,000
-(R18).
+extraction at SS and FF. The slices' clocks are trimmed (above). The port
+buffers of the read data and scan outputs take their SLVT flavour, whose
+footprint and pins are the same, since the flat mean leaves those outputs
+short. The scan chains of the east slices cross the die to its west edge,
+and flat timing read one at -6.1 ps behind the RVT buffer (R19). Setup is
+repaired to 3 ps where the trim left a path failing, and hold to 6 ps. The
+setup repair runs only on a failing path, because a repair that keeps no
+change still takes the wires off every net that it tried, and their new
+routes can be longer (R19). New and resized cells are placed in the fill,
+every other cell stays, and only their nets are routed again. The hold
+buffers stay under the plan's limits of 1,500 and 2,000 (1,110 and 1,563,
+R19).
 The slice keeps release 1.1's side (126.36 um, 15,967 um2 within 16,800) and
 pin table, and the top its die (555.39 x 281.88 um, 156,553 um2 within
 160,500), two rows of four slices and channels of 11.88 um.
@@ -663,9 +668,17 @@ straps cannot be widened at their 5 um pitch (1.5 um straps already keep the
 with fewer feed points under each pad. The grade therefore puts the top's M7
 straps every four slots in its own rows, as over the slices, which read
 1.41% (S-4). Sign-off read 2.48% (R16, R18), at a different point: under the
-slices, whose current rose 11%, as release 1.2's 2.22% did. M7 every two
-slots over the slices left 32,540 routing violations, so the drop meets the
-2.5% share but not its 0.1% margin, and stands open (README).
+middle of a slice. Sign-off's drop solver takes each slice's whole current
+into the middle of every one of its M6 pins, where the flow's estimate spreads
+it along the pins. The VSS drop at that column was therefore mostly the run
+along the pins to the two VSS straps 0.84 um away, while VDD, whose strap
+stands on the column, read 2.21%. M7 every two slots over the whole slice left
+32,540 routing violations, so the grade adds only a VSS strap on each of the
+two free slots beside the middle column of every slice. That takes 16 of the
+M7 tracks over the slices, and the top routes with no violation. Sign-off
+reads 2.20% (VSS) and 2.21% (VDD), and 2.32% (VDD) with the bumps moved,
+so the top stays 0.18% below its 2.5% share at the worse registration, where
+0.1% is asked (R19).
 
 Verification and sign-off
 -------------------------

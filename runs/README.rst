@@ -218,3 +218,14 @@ did not produce the figure. Each run has a short record in this folder.
      - 0
      - 1,110 / 1,698 hold buffers (grade)
      - `clean build with the trimmed grade top <r18_grade_release.rst>`_
+   * - R19
+     - 38f4dda, 85fabe7, d555c72
+     - all five
+     - clean build and own checks (grade top's flat timing -6.1 ps on a scan output); grade top rebuilt with SLVT scan output buffers, its sign-off and own checks again; release runs
+     - +22.2 slice, +2.1 top, +15.4 flat (grade)
+     - 0
+     - +4.7 slice, +5.2 top, +4.7 flat (grade)
+     - 0
+     - 0
+     - 1,110 / 1,563 hold buffers (grade); top drop 2.21%
+     - `the grade top's drop under the slices <r19_grade_ir.rst>`_
