@@ -229,3 +229,14 @@ did not produce the figure. Each run has a short record in this folder.
      - 0
      - 1,110 / 1,563 hold buffers (grade); top drop 2.21%
      - `the grade top's drop under the slices <r19_grade_ir.rst>`_
+   * - R20
+     - ae8a860
+     - all five
+     - clean build, whole sign-off, own checks (17 of 17 steps), release runs
+     - +22.2 slice, +2.1 top, +15.4 flat (grade)
+     - 0
+     - +4.7 slice, +5.2 top, +4.7 flat (grade)
+     - 0
+     - 0
+     - final DEFs equal R19's; 120 minutes
+     - `one clean build of all five, release 1.3 <r20_grade_release.rst>`_
