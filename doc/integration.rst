@@ -219,11 +219,11 @@ For the integrator, against release 1.2:
   ingress, valid and credit registers, are clocked ahead of the mean on
   purpose; the chip's own timing sees them only through the port budgets.
 - Each slice draws 78.1 mW at sign-off (SRAMs at 4.45 mW) against 69.9 mW in
-  release 1.2. The slices' registers stand 11.7 to 24.7 ps before the top's
-  at SS and within 7.2 ps of them at FF (flat clock balance, R18), since the
+  release 1.2. The slices' registers stand 9.7 to 22.4 ps before the top's
+  at SS and within 5.7 ps of them at FF (flat clock balance, R20), since the
   top's path to a slice's clock pin has more wire than its own registers'.
 - The top's static drop is 2.21% (VDD) and 2.20% (VSS) at the assumed bump
-  registration (R19), with a VSS strap on M7 beside the middle column of
+  registration (R19 and R20), with a VSS strap on M7 beside the middle column of
   every slice. The bump map and its feed points are release 1.2's.
 
 Estimates

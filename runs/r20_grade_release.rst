@@ -75,6 +75,15 @@ Release runs
 ------------
 
 ``signoff run --release`` of each configuration, on this build folder, from
-a worktree at the commit that adds this record (its changes from ae8a860
-are this record, the before-and-after table and the runs table). The
-verdicts are added below in the commit that follows.
+a worktree at 814bf2d, the commit that adds this record (its changes from
+ae8a860 are this record, the before-and-after table and the runs table),
+with the lock in place; the three tops' runs took 37 to 41 minutes each::
+
+    SIGNOFF PASS transposer_slice: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS ragged_transposer: 32 passed; not applicable: frozen, antenna
+    SIGNOFF PASS ragged_transposer_causal: 33 passed; not applicable: antenna
+    SIGNOFF PASS transposer_slice_1333: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS ragged_transposer_1333: 32 passed; not applicable: frozen, antenna
+
+The lock and the record are judged here and pass on all five. Nothing is
+pending, and this build is release 1.3's.
