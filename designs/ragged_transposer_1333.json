@@ -60,6 +60,7 @@
       "+test=shapes",
       "+test=flow",
       "+test=registers",
+      "+test=limits",
       "+test=errors",
       "+test=random",
       "+test=causal_pairs",

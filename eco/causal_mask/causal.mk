@@ -165,3 +165,16 @@ causal-image: $(CAUSAL_OUT)/final.def
 	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init $(CAUSAL_FLOW)/picture.tcl \
 	    > $(CAUSAL_OUT)/logs/picture.log 2>&1 || { tail -5 $(CAUSAL_OUT)/logs/picture.log; exit 1; }
 	convert $(CAUSAL_OUT)/reports/eco.png -resize 400x -colors 48 doc/images/$(CAUSAL)_eco.png
+
+# the bench patch again, after a change of the released bench moves its
+# context: the same added lines, applied without fuzz, with new line numbers
+CAUSAL_TB := tb/top/ragged_transposer_tb.sv
+.PHONY: causal-tb-patch
+causal-tb-patch:
+	rm -rf $(CAUSAL_OUT)/tb_patch
+	mkdir -p $(CAUSAL_OUT)/tb_patch/a/$(dir $(CAUSAL_TB)) $(CAUSAL_OUT)/tb_patch/b/$(dir $(CAUSAL_TB))
+	cp $(CAUSAL_TB) $(CAUSAL_OUT)/tb_patch/a/$(CAUSAL_TB)
+	cp $(CAUSAL_TB) $(CAUSAL_OUT)/tb_patch/b/$(CAUSAL_TB)
+	patch -p1 -F0 -N --no-backup-if-mismatch -d $(CAUSAL_OUT)/tb_patch/b < eco/causal_mask/tb.patch
+	cd $(CAUSAL_OUT)/tb_patch && { diff -u --label a/$(CAUSAL_TB) --label b/$(CAUSAL_TB) a/$(CAUSAL_TB) b/$(CAUSAL_TB) > tb.patch; test $$? -eq 1; }
+	mv $(CAUSAL_OUT)/tb_patch/tb.patch eco/causal_mask/tb.patch

@@ -38,7 +38,7 @@
      wait_queue();
    endtask
  
-@@ -1227,6 +1234,215 @@
+@@ -1293,6 +1300,215 @@
      check_errors();
    endtask
  
@@ -254,7 +254,7 @@
    initial begin
      logic [31:0] value;
  
-@@ -1260,6 +1476,10 @@
+@@ -1327,6 +1543,10 @@
        "registers": run_registers();
        "errors": run_errors();
        "random": run_random();

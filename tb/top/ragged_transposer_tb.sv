@@ -879,6 +879,9 @@ module ragged_transposer_tb;
     for (int l = 0; l < num_slices; l++)
       if (beats_accepted[l] > 32 * TileRows + 3)
         fail($sformatf("lane %0d took %0d beats with egress credits held", l, beats_accepted[l]));
+      else if (beats_accepted[l] < 32 * TileRows)
+        fail($sformatf("lane %0d took %0d beats with egress credits held, fewer than both halves hold", l,
+                       beats_accepted[l]));
     if (mask_sink.fill != CreditDepth)
       fail($sformatf("%0d masks outstanding with mask credits held, expected 16", mask_sink.fill));
     for (int l = 0; l < num_slices; l++)
@@ -1078,6 +1081,69 @@ module ragged_transposer_tb;
     check_errors();
   endtask
 
+  // every table bit, each refused LENGTH alone, TABLE_GAP on every START bit, extra credits
+  task automatic run_limits();
+    logic [11:0] refused_lengths[7] = '{12'h000, 12'h801, 12'h802, 12'h900, 12'hA00, 12'hC00, 12'hFFF};
+    int unsigned low;
+
+    // every bit of every entry at 0 and at 1
+    for (int i = 0; i < TableEntries; i++)
+      void'(post(1, AddrSegment + 16'(4 * i), {3'd0, 17'h1_FFFF, 12'h7FF}));
+    repeat (2)
+      for (int i = 0; i < TableEntries; i++)
+        void'(post(0, AddrSegment + 16'(4 * i)));
+    for (int i = 0; i < TableEntries; i++)
+      void'(post(1, AddrSegment + 16'(4 * i), {3'd0, 17'h0_0000, 12'h800}));
+    repeat (2)
+      for (int i = 0; i < TableEntries; i++)
+        void'(post(0, AddrSegment + 16'(4 * i)));
+    wait_queue();
+
+    // each refused write alone, with its flag and the entry read back
+    void'(post(1, AddrSegment + 16'(4 * 9), {3'd0, 17'h0_A5A5, 12'h123}));
+    foreach (refused_lengths[i]) begin
+      void'(post(1, AddrSegment + 16'(4 * 9), {3'd0, 17'h1_5A5A, refused_lengths[i]}));
+      void'(post(0, AddrSegment + 16'(4 * 9)));
+      void'(post(0, AddrError));
+      void'(post(1, AddrError, 32'h0000_0100));
+      void'(post(0, AddrError));
+    end
+    wait_queue();
+
+    // packed pairs whose end carries into START bit b, and pairs that miss only in bit b
+    for (int b = 0; b < 17; b++) begin
+      low = (1 << b) - 1;
+      program_table('{1, 1}, 1, low);
+      start_batch();
+      wait_batch($sformatf("packed across START bit %0d", b));
+      check_errors();
+      low = 17'h1_5555 & ~(1 << b);
+      program_table('{1, 1}, 1, low);
+      void'(post(1, AddrSegment + 16'(4 * 1), {3'd0, 17'((low + 1) ^ (1 << b)), 12'd1}));
+      wait_queue();
+      start_batch();
+      wait_batch($sformatf("gap in START bit %0d", b));
+      check_errors();
+      reg_write_wait(AddrError, 32'h0000_1000);
+    end
+
+    // a segment that ends past 17 bits leaves a gap to any START
+    program_table('{16, 3}, 1, 17'h1_FFF0);
+    start_batch();
+    wait_batch("end past 17 bits");
+    check_errors();
+    reg_write_wait(AddrError, 32'h0000_1000);
+    check_errors();
+
+    // one extra egress credit on every lane
+    for (int l = 0; l < num_slices; l++)
+      sink[l].extra = 1;
+    step(50);
+    check_errors();
+    run_batch('{40}, 1, "batch after extra credits on every lane");
+    check_errors();
+  endtask
+
   // writes, START and reads that meet a busy walker
   task automatic refused_requests();
     void'(post(1, AddrSegment, 32'h0000_1005));
@@ -1257,6 +1323,7 @@ module ragged_transposer_tb;
       "resets": run_resets();
       "shapes": run_shapes();
       "flow": run_flow();
+      "limits": run_limits();
       "registers": run_registers();
       "errors": run_errors();
       "random": run_random();
