@@ -486,6 +486,9 @@ module transposer_slice_tb;
   task automatic run_flow();
     int unsigned lengths[$];
     int unsigned returned_before;
+    int unsigned lead_batches[8] = '{0, 1, 0, 1, 0, 1, 2, 1};
+    int unsigned lead_length[8] = '{0, 80, 0, 17, 0, 33, 17, 49};
+    int unsigned last_length[8] = '{130, 130, 150, 130, 170, 130, 130, 130};
 
     // egress credits held for a long time
     sink.hold = 1;
@@ -539,6 +542,24 @@ module transposer_slice_tb;
     sink.hold = 0;
     wait_idle("after an extra credit");
     check_error("after an extra credit");
+
+    // descriptor queue drained on each entry
+    // only the first descriptor of a batch bypasses the queue, so the leading
+    // batches set the entry on which it runs empty. The last batch ends in
+    // half 1 while the next entry still holds a half 0 descriptor.
+    for (int entry = 0; entry < 8; entry++) begin
+      assert_reset();
+      release_reset(4);
+      repeat (lead_batches[entry]) begin
+        lengths = '{lead_length[entry]};
+        begin_batch(lengths);
+        wait_idle($sformatf("batch before the drain on entry %0d", entry));
+      end
+      lengths = '{last_length[entry]};
+      begin_batch(lengths);
+      wait_idle($sformatf("queue drained on entry %0d", entry));
+      check_error($sformatf("queue drained on entry %0d", entry));
+    end
   endtask
 
   task automatic run_errors();
