@@ -21,6 +21,7 @@ include checks/pins.mk
 include checks/hold.mk
 include eco/causal_mask/causal.mk
 include grade_1333/grade.mk
+include checks/draws.mk
 
 .PHONY: all test signoff signoff-slice signoff-top function-% mutants-% handoff handoff-slice handoff-top slice-handoff-files \
     top-handoff-files ir-registration ir-registration-bad
@@ -63,7 +64,7 @@ CI_STEPS := function-transposer_slice function-ragged_transposer function-$(CAUS
     ir-registration-bad slice-budget-table-bad hold-loss-bad hold-limits-bad \
     checks-slice checks-bad \
     function-$(GRADE_SLICE) function-$(GRADE_TOP) grade-slice-gpl grade-slice-equiv grade-slice-early \
-    grade-slice-floorplan-check ir-margin-bad
+    grade-slice-floorplan-check ir-margin-bad mutant-draws-bad
 
 test:
 	checks/ci.sh $(CI_STEPS)

@@ -84,6 +84,12 @@ Hold inputs           Every file that the hold tables read, with  one final     
                       stages from the global routes on, and from
                       a sign-off run of that layout whose SPEF
                       covers exactly its routed nets
+Mutant answers        Every mutant that survived a draw of the    an answer for    ``make draws-table``         a survivor whose answer row is missing
+                      released bench is caught by a run of the    every survivor                                (``tests/cases/mutant_draws``,
+                      present bench in the same draw or has a                                                   ``make mutant-draws-bad``)
+                      reason row, every reason matches a
+                      survivor, and both benches drew the same
+                      mutants
 ====================  ==========================================  ===============  ===========================  ==========================================
 
 ``make causal-checks`` runs the top's checks above (scan shift, ready flop,
