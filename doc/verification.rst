@@ -119,13 +119,13 @@ Run                   Drives and checks                               Covers
                       passes), a batch that closes on slot 15, a
                       batch of 32 passes, 64 segments of 1 to 3
                       tokens in 2 passes
-``+test=flow``        egress credits held for 2,000 cycles (no more   DR-1, DR-3
-                      than both halves and the input buffers taken),
+``+test=flow``        egress credits held for 2,000 cycles (no more   DR-1, DR-3,
+                      than both halves and the input buffers taken),  Slice ports
                       a full descriptor queue with ingress held (one
                       descriptor leaves, 9 sent), lane paused after
                       one tile, random gaps on ingress and credits,
                       one credit too many (error, 16 outstanding at
-                      most)
+                      most), then the queue drain cases below
 ``+test=errors``      one wrong sideband field per case (SEG, TOKEN,  Ingress stream, DR-14
                       PASS, OP, LAST set early, LAST missing), each
                       after a reset, a descriptor out of sequence
@@ -150,6 +150,29 @@ half 0 is still read, then returns the credits and checks every beat of the
 old tile, whose rows 1 to 15 must stay zero. The run fails unless all 384
 egress beats of the case reached the scoreboard, and an inverted bit in any
 of the old tile's beats (``+corrupt_beat=65`` to ``80``) fails it.
+
+In the queue drain cases the descriptor queue runs empty on each of its
+eight entries in turn. Each case starts from a reset, which puts both queue
+pointers at entry 0. Only the first descriptor of a batch passes an empty
+queue and the rest are queued, so the batches before the last one choose the
+entry on which the queue runs empty. The last batch closes one half on slot
+15 and ends in the other, and the entry after the last one used still holds
+an old descriptor when the first half opens again at the swap. A queue that
+does not see itself empty lets that descriptor leave a second time, which
+returns a ninth credit and fails the credit check.
+
+=====  ================  ===========
+Entry  Batches (tokens)  Tiles
+=====  ================  ===========
+0      130               18
+1      80, 130           10, 18
+2      150               20
+3      17, 130           4, 18
+4      170               22
+5      33, 130           6, 18
+6      17, 17, 130       4, 4, 18
+7      49, 130           8, 18
+=====  ================  ===========
 
 In the stale beat case the operand buffer holds its credits until ingress
 stalls with a beat offered. The source then keeps that beat through a 4-cycle
@@ -189,13 +212,25 @@ Run                    Drives and checks                             Covers
                        STATUS shows both walkers idle, a batch of
                        32 passes
 ``+test=flow``         egress and mask credits held for 2,000        DR-1, DR-3
-                       cycles, lane 3 paused after one tile for
-                       2,500 cycles (MAPPER_BUSY stays set, the
-                       other lanes go on), random gaps, one extra
-                       egress credit and one extra mask credit
-                       (16 outstanding at most, SLICE bit and
+                       cycles (each lane takes at least the 512
+                       beats of both halves and at most 3 more),
+                       lane 3 paused after one tile for 2,500
+                       cycles (MAPPER_BUSY stays set, the other
+                       lanes go on), random gaps, one extra egress
+                       credit and one extra mask credit (16
+                       outstanding at most, SLICE bit and
                        MASK_CREDIT set, only MASK_CREDIT cleared
                        by W1C)
+``+test=limits``       every SEGMENT bit written as 0 and as 1 and   Register map, ERROR
+                       read back twice, each out-of-range LENGTH     register, Batch operation
+                       (0, 2,049 to 4,095) written alone with the
+                       entry read back and WRITE_REFUSED read and
+                       cleared after each, TABLE_GAP for tables
+                       packed across each START bit (none) and
+                       for tables that differ from packed in that
+                       bit alone (set), a segment that ends past
+                       17 bits (set), one extra egress credit on
+                       every lane (every SLICE bit set)
 ``+test=registers``    reset values, unmapped reads and writes,      Register port, DR-2
                        ``reg_addr[1:0]`` ignored, all 64 entries
                        written and read back, out-of-range BATCH
@@ -300,28 +335,74 @@ Level                  Lines       Branches    Mutants caught   Control mutants
 The batch of 32 passes catches two mutants that need a large PASS: bit 3 of
 the slice's registered PASS stuck at 0 (PASS 8 and above), and bit 2 of PASS
 stuck at 0 in the descriptor queue's output multiplexer of a slice at the top
-(PASS 4 and above). Two mutants survive, and no run within the specification
-can reach either.
+(PASS 4 and above). The default draw leaves one survivor at each level, the
+read data valid of the slice's read rotator reset to 1, and ``~closed`` stuck
+at 1 in a slice's half control at the top. Both are answered below, with
+every survivor of sixteen more draws. Three further mutants of the default
+draws are set aside by the command's own rules: a clock gate's test enable
+stuck at 0 and the load enable of the slice's close slot register stuck at 1,
+which show only with ``scan_en`` high, and a read enable of the idle half
+stuck at 1, which changes only reads that no output uses.
 
-==============================================  ==============================================
-Survivor                                        Why no run reaches it
-==============================================  ==============================================
-slice, read rotator: reset value of the read    The stuck valid starts four egress beats only
-data valid register stuck at 1                  if the pipeline's quad index still holds 3 when
-                                                reset ends, which takes a slice reset of 3
-                                                edges or fewer. The minimum reset of 4 cycles
-                                                clears the index first.
-top, a slice's half control: ``~closed`` stuck  It lets a descriptor for the closed write half
-at 1 in the write-open term                     leave before the swap. The mapper always names
-                                                the other half after a CLOSE, so the mutant is
-                                                equivalent at the top, and its proof does not
-                                                finish in the time the command allows.
-==============================================  ==============================================
+Mutant draws
+~~~~~~~~~~~~
 
-Three further mutants are set aside by the command's own rules: a clock
-gate's test enable stuck at 0 and the load enable of the slice's close slot
-register stuck at 1, which show only with ``scan_en`` high, and a read enable
-of the idle half stuck at 1, which changes only reads that no output uses.
+``make mutant-draws`` runs the command's mutant check with the default draw
+and with seeds 2 to 17 on ``transposer_slice`` and on
+``ragged_transposer_causal``, whose RTL holds release 1.1's top and the
+causal logic (the 1.333 GHz grade has the same RTL). Each draw has its own
+output folder under build/signoff/draws, and ``make -j3 mutant-draws
+THREADS=4`` runs them three at a time. The 34 draws take about 25 minutes on
+15 cores (run R21). They run outside CI, which keeps the default draw.
+
+Every mutant that survived a draw of the bench of release 1.3 is answered
+below, by the run that now catches it in the same draw, or, only where no
+input sequence within the specification can show it, by a reason that cites
+the interface specification. ``make draws-table`` writes the table from the
+draws of both benches and checks/mutant_answers.csv, and fails on a survivor
+without an answer, on an answer that matches no survivor and on a draw that
+differs between the two benches. The same mutant in two draws is one row.
+No new check fails on the released RTL, so no fault of the design was found.
+
+=============================  ===========================================  =========
+Level                          Draws with the bench of release 1.3 and      Surviving
+                               of release 1.4 (run R21)
+=============================  ===========================================  =========
+``transposer_slice``           release 1.3: 873 drawn, 828 caught, 7        22
+                               proved, 16 set aside
+``transposer_slice``           release 1.4: 873 drawn, 830 caught, 7        20
+                               proved, 16 set aside
+``ragged_transposer_causal``   release 1.3: 865 drawn, 825 caught, 6        25
+                               proved, 9 set aside
+``ragged_transposer_causal``   release 1.4: 865 drawn, 836 caught, 6        14
+                               proved, 9 set aside
+=============================  ===========================================  =========
+
+The 34 survivors that remain are 30 distinct mutants with a reason each.
+Most are equivalent at the ports for any input within the specification,
+which the command's proof cannot show, because it cuts out the SRAMs and
+stops on the clock gates' latches or its time limit. Three change only the cycle of a swap or of ready after
+a stall, which the specification leaves free, and lower the slice's rate to
+no less than 0.9567 beats per cycle.
+
+.. include:: mutant_survivors.rst
+
+The checks added for these survivors are in the runs tables above: the
+``limits`` run of the top bench, the lower bound of beats taken with egress
+credits held in the top's ``flow`` run, and the queue drain cases of the
+slice's ``flow`` run. Each fails on the mutant that called for it, as the
+command's own repeat of that mutant's run shows (run R21). The case of a
+segment that ends past 17 bits, which no draw reached, fails on the fault
+patch below.
+
+Two weaknesses of the bench were seen on seeds that no run uses, with the
+released RTL. ``+test=flow +seed=5`` of the slice bench fails its extra
+credit check, because the operand buffer still holds 9 beats when the extra
+credit is sent, so the counter passes 16 only after the check has looked.
+``+test=random +seed=43`` of the slice bench stops at its wait limit of
+60,000 cycles, with about 26,000 beats at 45% ingress gaps and 60% credit
+delay, while the slice still takes beats. Both are faults of the bench and
+not of the design, and the runs of the bench keep seed 1.
 
 Not covered
 -----------
@@ -333,7 +414,6 @@ Not covered
   through ``desc_credit``.
 * ERROR.DESC_CREDIT, which no port can provoke. It is only checked to stay
   clear.
-* TABLE_GAP where START plus LENGTH passes 17 bits.
 * Six slices. The bench reads the count and the model computes the passes
   from it, but its port widths are drawn for eight.
 * Ready decided from registers alone, which is a structural property.
@@ -347,9 +427,10 @@ The causal configuration (``signoff/ragged_transposer_causal.toml``) runs
 the top bench on the patched copy that ``make causal-src`` writes from the
 three patches in ``eco/causal_mask``. The model patch gives the model
 BATCH.CAUSAL (reset value, read-back, kept on a refused write) and the causal
-rule, taken for each batch at START. The bench patch leaves the seven runs
-of release 1.1 unchanged, and all of them pass on the patched design, and adds
-a check and four runs. The check counts the 1 bits of every segment's masks
+rule, taken for each batch at START. The bench patch leaves the runs of the
+released bench unchanged, and all of them pass on the patched design, and
+adds a check and four runs. ``make causal-tb-patch`` writes it again with new
+line numbers when a change of the released bench moves its context. The check counts the 1 bits of every segment's masks
 in each pass and compares the total with ``L * L``, or ``L (L + 1) / 2`` with
 CAUSAL set, which rests on the rule alone and not on the model.
 
@@ -383,7 +464,7 @@ Run                      Drives and checks                             Covers
                          batch again
 ======================== ============================================  ==========================
 
-The eleven runs take 2.3 s together on the RTL (the four new ones 0.8 s).
+The eleven runs took 2.3 s together on the RTL (the four new ones 0.8 s).
 Line and branch coverage of the patched design is 495 of 495 and 161 of
 161. The default mutant draw catches 30 of 30 and 19 of 20 in control logic,
 the survivor being the slice's ``~closed`` mutant above. Because that draw
@@ -393,26 +474,9 @@ lost reset of CAUSAL, and the write-accept terms. The four new runs fail at
 once on the RTL of release 1.1. A fault of the configuration, a patch that
 drops the diagonal bits of the diagonal pair, must fail the bench, and does.
 
-The extra draws found mutants of release 1.1 logic that no run catches,
-listed here as weaknesses of the bench. The released bench is locked and was
-not changed.
-
-==============================================  ==============================================
-Survivor (extra draw)                           Why no run catches it
-==============================================  ==============================================
-LENGTH's upper bound stuck open                 the ``registers`` run writes a valid 2,048 to
-(``length_valid`` stuck at 1)                   the same entry before it reads back, so a
-                                                wrongly accepted write is never seen
-SEGMENT refusal flag (``!segment_accept``       refused SEGMENT writes always come with a
-stuck at 0)                                     refused BATCH write before ERROR is read
-reset values of the mask generator's walk       they show only on ``mask_data`` and
-registers                                       ``mask_tag`` while ``mask_valid`` is low,
-                                                which the specification leaves open
-``table_gap_check`` bit 15, CLOSE on slot 15,   not reached by the runs of the draws; not
-row table and read rotator enables, a           analysed further
-descriptor credit limit, a segment table
-enable, a clock gate's clock pin
-==============================================  ==============================================
+The extra draws also found mutants of release 1.1's logic that the bench of
+release 1.2 did not catch. Release 1.4 answers every one of them (Mutant
+draws, above).
 
 The scan shift simulation, the four-state simulation, the descriptor latency
 and the other own checks run on the ECO'd top with ``make causal-checks``,
@@ -423,7 +487,7 @@ record (chain 1: 737 flops, inverting) and the patched RTL (E-3).
 1.333 GHz grade
 ---------------
 
-The grade runs the locked benches unchanged at 750 ps, since its RTL is
+The grade runs the same benches at 750 ps, since its RTL is
 release 1.2's: ``transposer_slice_1333`` runs the slice bench on rtl/, and
 ``ragged_transposer_1333`` the top bench with the causal mask patch on the
 copy that ``make grade-src`` writes (the causal patches, then any patch in
@@ -444,9 +508,11 @@ Running the benches
 -------------------
 
 Both benches run in Verilator with ``--binary --timing`` from the project's
-root, once per plusargs entry, with ``+period_ns=0.833``. Each bench has seven
-runs. Leaving out the build, the seven runs of the slice bench take about
-0.3 s together and those of the top bench about 2 s.
+root, once per plusargs entry, with ``+period_ns=0.833``. The slice bench
+has seven runs and the top bench eight, twelve with the causal runs. Leaving
+out the build, the runs of the slice bench take 0.34 s together, those of the
+top bench 2.0 s and those of the causal configuration 2.9 s, against the
+command's 40 s (run R21, three benches side by side).
 
 ========================  ====================================================
 Bench                     Files, after the RTL
@@ -459,13 +525,16 @@ Bench                     Files, after the RTL
                           ``tb/top/ragged_transposer_tb.sv``
 ========================  ====================================================
 
-Two faults are kept as patches in ``tests/cases/bench/``, to be applied to a
-copy of the RTL, and show that the reset and stale beat checks fail. With
+Three faults are kept as patches in ``tests/cases/bench/``, and ``make
+bench-faults`` applies each to a copy of the sources, builds the bench on it
+and passes only if the run named for the fault fails. With
 ``late_column_reset.patch`` the slices of one column enter and leave reset an
 edge late, and the top's reset run fails on both the idle resets and the
 quiet check. With ``no_sideband_check.patch`` a slice ignores every sideband
 mismatch, and the error runs of both benches fail, on the stale beat as on
-the wrong fields.
+the wrong fields. With ``table_gap_wrap.patch`` the gap check adds START and
+LENGTH in 17 bits, and the top's ``limits`` run fails on the segment that
+ends past 17 bits. The target takes about 4 minutes and runs outside CI.
 
 ``+seed=N`` changes the traffic. ``+corrupt_beat=N`` inverts one bit of the
 Nth egress beat before it reaches the scoreboard. It is not one of the runs,
