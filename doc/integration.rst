@@ -226,6 +226,18 @@ For the integrator, against release 1.2:
   registration (R19 and R20), with a VSS strap on M7 beside the middle column of
   every slice. The bump map and its feed points are release 1.2's.
 
+The routed layouts of the grade below are drawn by the flow's picture
+scripts (``make grade-slice-image-routed`` and ``make grade-top-image-routed``)
+from the release build of run R20.
+
+.. image:: images/transposer_slice_1333_routed.png
+   :width: 45%
+   :alt: routed transposer_slice_1333
+
+.. image:: images/ragged_transposer_1333_routed.png
+   :width: 100%
+   :alt: routed ragged_transposer_1333
+
 Estimates
 ---------
 

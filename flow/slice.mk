@@ -215,16 +215,18 @@ slice-floorplan-check-final: $(SLICE_OUT)/final.def
 	CHECK_DEF=$(SLICE_OUT)/final.def CHECK_SETTINGS=$(SLICE_FLOW)/settings.tcl CHECK_STAGE=final \
 	    openroad -exit -no_init checks/floorplan_check.tcl
 
-# small picture for the README
+# small picture for the README, and the pictures of each grade
+SLICE_IMAGE = doc/images/$(SLICE)$(if $(SLICE_GRADE),_$(SLICE_GRADE))
+
 slice-image: $(SLICE_OUT)/7_detail_place.def
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(SLICE_FLOW)/image.tcl \
 	    > $(SLICE_OUT)/logs/image.log 2>&1 || { tail -5 $(SLICE_OUT)/logs/image.log; exit 1; }
-	convert $(SLICE_OUT)/reports/placed.png -resize 560x560 -colors 48 doc/images/$(SLICE)_placed.png
+	convert $(SLICE_OUT)/reports/placed.png -resize 560x560 -colors 48 $(SLICE_IMAGE)_placed.png
 
 slice-image-routed: $(SLICE_OUT)/final.def
 	IMAGE_DEF=$(SLICE_OUT)/final.def IMAGE_PNG=$(SLICE_OUT)/reports/routed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init $(SLICE_FLOW)/image.tcl > $(SLICE_OUT)/logs/image_routed.log 2>&1 \
 	    || { tail -5 $(SLICE_OUT)/logs/image_routed.log; exit 1; }
-	convert $(SLICE_OUT)/reports/routed.png -resize 560x560 -colors 64 doc/images/$(SLICE)_routed.png
+	convert $(SLICE_OUT)/reports/routed.png -resize 560x560 -colors 64 $(SLICE_IMAGE)_routed.png
 
 slice-ci: slice-gpl slice-equiv slice-place slice-early slice-floorplan-check

@@ -237,19 +237,21 @@ top-floorplan-check-bad: $(TOP_OUT)/8_detail_place.def
 	grep -E '^FAIL' $(TOP_OUT)/logs/floorplan_check_bad.log
 	grep -E '^FAIL routing layers: .* [1-9][0-9]* signal shapes above it' $(TOP_OUT)/logs/floorplan_check_bad.log > /dev/null
 
-# small picture for the README
+# small picture for the README, and the pictures of each grade
+TOP_IMAGE = doc/images/$(TOP)$(if $(TOP_GRADE),_$(TOP_GRADE))
+
 top-image: $(TOP_OUT)/8_detail_place.def
 	@mkdir -p $(TOP_OUT)/logs
 	$(TOP_ENV) TOP_PICTURE_DEF=$< TOP_PICTURE=$(abspath $(TOP_OUT)/reports/placed.png) \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init $(TOP_FLOW)/picture.tcl \
 	    > $(TOP_OUT)/logs/picture.log 2>&1 || { tail -5 $(TOP_OUT)/logs/picture.log; exit 1; }
-	convert $(TOP_OUT)/reports/placed.png -resize 900x -colors 48 doc/images/$(TOP)_placed.png
+	convert $(TOP_OUT)/reports/placed.png -resize 900x -colors 48 $(TOP_IMAGE)_placed.png
 
 top-image-routed: $(TOP_OUT)/final.def
 	@mkdir -p $(TOP_OUT)/logs
 	$(TOP_ENV) TOP_PICTURE_DEF=$< TOP_PICTURE=$(abspath $(TOP_OUT)/reports/routed.png) TOP_PICTURE_ROUTED=1 \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init $(TOP_FLOW)/picture.tcl \
 	    > $(TOP_OUT)/logs/picture_routed.log 2>&1 || { tail -5 $(TOP_OUT)/logs/picture_routed.log; exit 1; }
-	convert $(TOP_OUT)/reports/routed.png -resize 800x -colors 48 doc/images/$(TOP)_routed.png
+	convert $(TOP_OUT)/reports/routed.png -resize 800x -colors 48 $(TOP_IMAGE)_routed.png
 
 top-ci: top-gpl top-early top-floorplan-check top-floorplan-check-bad
