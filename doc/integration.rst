@@ -228,7 +228,7 @@ For the integrator, against release 1.2:
 
 The routed layouts of the grade below are drawn by the flow's picture
 scripts (``make grade-slice-image-routed`` and ``make grade-top-image-routed``)
-from the release build of run R20.
+from the release build of run R21, whose layouts are R20's.
 
 .. image:: images/transposer_slice_1333_routed.png
    :width: 45%

@@ -240,3 +240,14 @@ did not produce the figure. Each run has a short record in this folder.
      - 0
      - final DEFs equal R19's; 120 minutes
      - `one clean build of all five, release 1.3 <r20_grade_release.rst>`_
+   * - R21
+     - f330ee0
+     - all five
+     - mutant draws of both benches, clean build, whole sign-off, own checks (17 of 17 steps), release runs
+     - +22.2 slice, +2.1 top, +15.4 flat (grade)
+     - 0
+     - +4.7 slice, +5.2 top, +4.7 flat (grade)
+     - 0
+     - 0
+     - final DEFs equal R20's; 121 minutes; 47 survivals of 34 draws answered
+     - `testbench closure and one clean build, release 1.4 <r21_bench_closure.rst>`_
