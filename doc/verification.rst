@@ -385,6 +385,16 @@ stops on the clock gates' latches or its time limit. Three change only the cycle
 a stall, which the specification leaves free, and lower the slice's rate to
 no less than 0.9567 beats per cycle.
 
+The reasons were tested by comparing every output port in every cycle of a
+mutant's runs against the released RTL, in a copy of the bench with a port
+trace that is not part of the project: for the slice's survivors in the
+slice bench (run R21), and for the top's own survivors (the walk's two reset
+values, the fetcher's read valid and the descriptor credit limit) in all 12
+runs of the causal bench (run R22). Equivalent mutants gave identical
+traces. The walk's reset values changed ``mask_tag``, and in the causal
+configuration ``mask_data``, only in cycles with ``mask_valid`` low, which
+corrected reason 14: release 1.4 named ``mask_tag`` alone.
+
 .. include:: mutant_survivors.rst
 
 The checks added for these survivors are in the runs tables above: the

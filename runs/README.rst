@@ -251,3 +251,14 @@ did not produce the figure. Each run has a short record in this folder.
      - 0
      - final DEFs equal R20's; 121 minutes; 47 survivals of 34 draws answered
      - `testbench closure and one clean build, release 1.4 <r21_bench_closure.rst>`_
+   * - R22
+     - 52678ef
+     - all five
+     - release runs from the release's commit on R21's build; port traces of the top's reasoned mutant survivors
+     - +22.2 slice, +2.1 top, +15.4 flat (grade)
+     - 0
+     - +4.7 slice, +5.2 top, +4.7 flat (grade)
+     - 0
+     - 0
+     - R21's build; reason 14 of the mutant answers corrected
+     - `release runs from the release's commit, traces <r22_release_check.rst>`_
