@@ -111,13 +111,13 @@ budget table:
 =========================  ===========  ============  ===========  ===========  ==============
 Port group                 Slice        Top's share   Slice keeps  Load         Driver
 =========================  ===========  ============  ===========  ===========  ==============
-ingress input              550 ps       133 ps        258 ps       --           BUFx4 (LVT)
+ingress input              550 ps       133 ps        258 ps       --           BUFx4 (RVT)
 ready output               505 ps       130 ps        303 ps       23.3 fF      --
 egress output              465 ps       132 ps        343 ps       23.3 fF      --
-credit input               465 ps       132 ps        343 ps       --           BUFx4 (LVT)
-descriptor, reset, error   400 ps       all           408 ps       23.3 fF      BUFx4 (LVT)
-scan, func mode            400 ps       200 ps        408 ps       23.3 fF      BUFx4 (LVT)
-scan, shift mode           4,000 ps     0 ps          5,975 ps     23.3 fF      BUFx4 (LVT)
+credit input               465 ps       132 ps        343 ps       --           BUFx4 (RVT)
+descriptor, reset, error   400 ps       all           408 ps       23.3 fF      BUFx4 (RVT)
+scan, func mode            400 ps       200 ps        408 ps       23.3 fF      BUFx4 (RVT)
+scan, shift mode           4,000 ps     0 ps          5,975 ps     23.3 fF      BUFx4 (RVT)
 =========================  ===========  ============  ===========  ===========  ==============
 
 The flat timing of the final layouts gives each group's worst slack on each of

@@ -143,7 +143,8 @@ Bits         Name       Meaning
 ``[24:18]``  KTILE      key tile index
 ``[25]``     SEG_LAST   last mask of the segment in this pass
 ``[26]``     BATCH_END  last mask of the batch
-``[31:27]``  SEQ        mask count since reset, modulo 32
+``[31:27]``  SEQ        masks sent since reset before this one,
+                        modulo 32 (the first after reset is 0)
 ===========  =========  =================================================
 
 Tile descriptor
@@ -212,9 +213,11 @@ on ``egress_credit``, and the counter rises by one two cycles later. A credit
 that would take the counter past 16 is dropped and sets the slice's sticky
 error. The consumer must take every beat that is sent.
 
-A slice sends the four beats of one transpose buffer together, and reserves
-their four credits before it reads the SRAM for them. It can therefore wait
-while its counter is 1 to 3.
+A slice sends the four beats of one transpose buffer in four consecutive
+cycles, and reserves their four credits before it reads the SRAM for them.
+The reservation is kept apart from the counter, which falls only as beats are
+sent, so a credit is extra whenever every beat sent has been credited. The
+slice can therefore wait while fewer than four credits are unreserved.
 
 The mask stream works alike with ``mask_valid``, ``mask_credit`` and its own
 counter of 16. An extra mask credit is dropped and sets ERROR.MASK_CREDIT.
@@ -282,6 +285,12 @@ Bits         Name            Set when
                              it ends
 ===========  ==============  ==============================================
 
+A read executed two cycles after an extra mask credit shows MASK_CREDIT, and
+one executed three cycles after an extra egress credit shows the lane's SLICE
+bit. A sideband mismatch sets its SLICE bit before the first egress beat of
+its tile, and TABLE_GAP is set before the first egress beat of the segment
+that does not start where the one before it ends.
+
 Batch operation
 ~~~~~~~~~~~~~~~
 
@@ -298,7 +307,10 @@ before it, and sets ERROR.TABLE_GAP where it does not. The batch goes on.
 MAPPER_BUSY falls on the clock edge after the last descriptor of the batch is
 issued, and MASK_BUSY on the edge after the last mask is sent. The mask
 generator sends at most one mask per cycle and loses no cycle at a segment or
-pass change.
+pass change. The mapper issues at most one descriptor a cycle, and only while
+every slice holds a descriptor credit, so MAPPER_BUSY stays set for at least
+one cycle per tile of the batch and falls before the first egress beat of the
+batch's last tile. Within these bounds its cycle is free.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -326,6 +338,8 @@ START while MAPPER_BUSY or MASK_BUSY              refused, ERROR.START_REFUSED i
                                                   running batch is not disturbed
 read of STATUS in the cycle in which a busy bit   the read returns the value before the edge
 falls                                             (either order is allowed to software)
+START, or write to BATCH or SEGMENT, executed in  refused as while busy, since the bit is set
+the cycle in which a busy bit falls               until the edge that ends that cycle
 write of 1 to an ERROR bit in the cycle of a new  the bit stays set
 event
 read of SEGMENT while busy                        allowed, returns the stored value
@@ -365,6 +379,10 @@ returns to half 0, slot 0, the descriptor sequence to 0, the credit counters to
 16 (egress and mask) and 8 (descriptors), and the table and BATCH to their
 reset values. Beats held in the slices' buffers are discarded, and SRAM
 contents are kept but are never read before being written again.
+
+STATUS does not cover the slices, which still hold tiles after both busy bits
+fall. A reset loses no data once both busy bits are clear and every lane has
+sent the last egress beat of the batch.
 
 The memory controllers' ingress streams, the operand buffers and the mask
 consumer must be reset by the same ``rst_n``. When ``rst_n`` falls they

@@ -182,7 +182,7 @@ sampled low at least twice, whatever its phase, and every flop sees at least
 one reset edge.
 
 Full scan: every flop but the two synchronizer flops is a scan flop
-(``SDFHx1_ASAP7_75t_R``, which has only QN and no asynchronous reset). Clock
+(``SDFHx1_ASAP7_75t_L``, which has only QN and no asynchronous reset). Clock
 gates have SE tied to ``scan_en``. The slice has four chains, and the top has
 four of its own plus every slice chain brought to its ports unchanged.
 
