@@ -289,18 +289,21 @@ segment indices 0 to 63 and token indices 0 to 2,047.
 Readings of the specification
 -----------------------------
 
-Where the specification is silent, the benches take the reading below.
+Where the specification is silent, the benches take the reading below. The
+SEQ of the first mask after reset (Mask beat), waiting with fewer than four
+unreserved egress credits (Egress stream) and the cycles in which the ERROR
+bits show (ERROR register) are given by the interface specification and are
+not readings.
 
 =========================================  =========================================
 Case                                       Reading
 =========================================  =========================================
 read of CONTROL, write of STATUS           reads zero, write has no effect
 BATCH write with one field out of range    the whole write is refused
-SEQ of the first mask after reset          0, as for descriptors
-egress with fewer than 4 credits           allowed to wait, only the 16-beat limit
-                                           and the order are checked
-egress credit timing                       a pulse in cycle p is counted at the edge
-                                           that ends cycle p + 1, so a W1C write
+cycle of an extra mask credit's event      a pulse in cycle p is the event of cycle
+                                           p + 1, in which the pin register shows it
+                                           (its counter rises two cycles after the
+                                           pulse, Egress stream), so a W1C write
                                            executed in cycle p + 1 meets the event
 descriptor latency seen at the slice       credit pulse no later than 3 cycles
                                            after ``desc_valid``
@@ -419,9 +422,24 @@ Not covered
 
 * Scan shift, and the four-state simulation after reset, which have scripts
   of their own.
-* The edge on which MAPPER_BUSY falls and the five-cycle descriptor latency
-  at the top, which the ports do not show. The slice run bounds the latency
-  through ``desc_credit``.
+* The five-cycle descriptor latency at the top, which the ports do not show.
+  The slice run bounds the latency through ``desc_credit``.
+* Timings that the interface specification gives and the benches check only
+  within wider windows. MAPPER_BUSY is checked to stay set for the first
+  ``D`` cycles of a batch of ``D`` descriptors and to be clear once the last
+  egress beat is out, not to fall before the first egress beat of the
+  batch's last tile (Batch operation). ERROR.MASK_CREDIT is checked to show
+  within 8 cycles of an extra mask credit, not two cycles after it; a lane's
+  SLICE bit within 40 cycles of an extra egress credit or a sideband
+  mismatch, not three cycles after the credit or before the tile's first
+  egress beat; and TABLE_GAP by the end of its batch, not before the first
+  egress beat of its segment (ERROR register). The W1C case of the registers
+  run places an extra mask credit at eight offsets around the clearing write
+  and judges four of them, cleared for the two earliest and kept for the two
+  latest; the four between are printed, not judged.
+* The four beats of a transpose buffer in four consecutive cycles (Egress
+  stream): the benches check the order of the beats and the 16-credit limit,
+  not their cycles.
 * ERROR.DESC_CREDIT, which no port can provoke. It is only checked to stay
   clear.
 * Six slices. The bench reads the count and the model computes the passes
